@@ -1,0 +1,455 @@
+Bandicoot-ALN specification
+===========================
+
+Bandicoot-ALN is the care-area anchor locator of one swath tile of the
+image processor. It takes a field of 512 x 256 pixels, extracts up to 256
+keypoints, pairs and hashes them, votes for the translation between the
+design layout and the image, refines the peak by least squares, and emits
+one 128-bit pose record per field. The design layout is loaded over APB as a
+hash table. The block is one flat ASAP7 hard macro, top module
+``bandicoot_aln``, closed at 1.0 GHz at the SS corner (0.63 V, 100 C) with
+hold met at FF. APB runs on its own 100 MHz clock.
+
+Ports, registers and the outcome of every collision are in the interface
+document. This document gives the function bit for bit, the pipeline and its
+cycle budget, the units, and the physical plan. The Python model in
+``model/`` follows it exactly.
+
+Function
+--------
+
+Pixel stream and fields
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A field is 512 x 256 pixels (u8), sent as 16,384 beats of eight pixels in
+raster order. Beat ``b`` of a field carries row ``b / 64`` and pixels
+``x = 8 * (b mod 64) + i`` for ``i = 0..7``, with pixel ``i`` in
+``px_data[8i+7:8i]``. ``px_sof`` marks the first beat.
+
+Binarization and keypoint types
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pixel is foreground when ``pixel >= THRESHOLD``. A centre is a pixel with
+``1 <= x <= 510`` and ``1 <= y <= 254``; border pixels are never centres. A
+centre is a keypoint when its 3 x 3 binary neighbourhood equals one of the
+eight masks below exactly (rows top to bottom, ``1`` foreground). The masks
+are disjoint, so no priority is needed.
+
+====  ===============  =========  =========  =========
+type  name             row y-1    row y      row y+1
+====  ===============  =========  =========  =========
+0     top-left corner  ``000``    ``011``    ``011``
+1     top-right corner ``000``    ``110``    ``110``
+2     bottom-left      ``011``    ``011``    ``000``
+3     bottom-right     ``110``    ``110``    ``000``
+4     line end, up     ``000``    ``010``    ``010``
+5     line end, down   ``010``    ``010``    ``000``
+6     line end, left   ``000``    ``011``    ``000``
+7     line end, right  ``000``    ``110``    ``000``
+====  ===============  =========  =========  =========
+
+A 2 x 2 foreground square gives four corners, a rectangle of any larger size
+gives its four corner pixels, and a one-pixel-wide line gives an end at each
+free end. Because a middle pixel of a horizontal run of three or more
+foreground pixels matches no mask, at most six of any eight consecutive
+centres of a row are keypoints.
+
+Keypoints are numbered in raster order (``y``, then ``x``). The first 256 of
+a field are kept. Later ones are dropped and counted, and the field's record
+carries the keypoint overflow flag.
+
+Beat records and list words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rows ``r = 2..255`` of a field produce beat records. When beat ``k`` of row
+``r`` arrives, the eight centres ``x = 8k - 1 + i`` (``i = 0..7``) of row
+``y = r - 1`` are classified; their neighbourhoods lie in rows ``r - 2`` to
+``r`` and in pixels ``8k - 2`` to ``8k + 7``, all of which have arrived. Every
+centre of the row is covered once. A record holds ``row = y`` (8 bits),
+``beat = k`` (6 bits), the keypoint mask (bit ``i`` for centre
+``8k - 1 + i``) and a type for each centre (3 bits each). Records with an
+empty mask are not kept, except the end-of-field marker.
+
+A keypoint list word (27 bits) holds one or two keypoints of one record:
+
+=========  =============================================
+bits       field
+=========  =============================================
+[7:0]      row ``y``
+[13:8]     beat ``k``
+[16:14]    first keypoint offset ``i`` (``x = 8k - 1 + i``)
+[19:17]    first keypoint type
+[22:20]    second keypoint offset
+[25:23]    second keypoint type
+[26]       second keypoint valid
+=========  =============================================
+
+A record is drained lowest offset first, two keypoints a word, so a record of
+``m`` keypoints takes ``ceil(m / 2)`` words and cycles.
+
+Pairs and hashing
+~~~~~~~~~~~~~~~~~
+
+With ``K`` keypoints in the list, each anchor ``i`` pairs with partners
+``j = i + 1 .. min(i + 32, K - 1)``; there is no wrap. 256 keypoints give
+7,664 pairs. For anchor ``(ax, ay, ta)`` and partner ``(bx, by, tb)``:
+
+- ``qdx = (bx - ax + 512) >> 2`` (8 bits), ``qdy = (by - ay) >> 2`` (6 bits,
+  ``by >= ay`` in raster order);
+- ``key[19:0] = {ta, tb, qdx, qdy}``;
+- ``h[9:0] = key[9:0] ^ key[19:10]``, hash bank ``h[1:0]``, bucket
+  ``h[9:2]``;
+- observed type pair ``tp = {ta, tb}``, observed position ``(ox, oy) =
+  (ax, ay)``.
+
+Hash table
+~~~~~~~~~~
+
+Four banks of 256 buckets of 64 bits. Entry 0 of a bucket is bits [31:0] and
+entry 1 bits [63:32]. An entry is:
+
+=========  ===============================================
+bits       field
+=========  ===============================================
+[8:0]      model anchor ``mx``
+[16:9]     model anchor ``my``
+[22:17]    type pair (anchor type [22:20], partner type [19:17])
+[23]       valid
+[31:24]    not used by the function, read back as written
+=========  ===============================================
+
+An entry matches a pair when it is valid and its type pair equals ``tp``. A
+pair therefore gives 0, 1 or 2 matches. Matches are the same in both passes.
+
+Votes and the vote grid
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For a match, ``dx = mx - ox`` (-511..511) and ``dy = my - oy`` (-255..255).
+The bin is ``bin_x = (dx + 512) >> 4`` (0..63) and ``bin_y = (dy + 256) >> 4``
+(0..31), and its index is ``bin = 64 * bin_y + bin_x`` (11 bits). The grid is
+stored in four vote banks of 128 words of four 16-bit counts:
+
+- vote bank ``(bin_x[1:0] + bin_x[3:2] + bin_x[5:4] + bin_y[3:2]) mod 4``;
+- word ``{bin_y[4:2], bin_x[5:2]}``;
+- count slot ``bin_y[1:0]``, at word bits ``[16s+15:16s]``.
+
+Neighbouring bins in x always lie in different banks, and so do bins 4 apart
+in y or 4, 16 or 64 pixels apart in x, which keeps vertically and
+horizontally repeated patterns spread over the banks.
+
+In pass 1 each match adds one to its bin. Counts saturate at 65,535, so
+``count = min(65535, count + votes)`` in any order. Unless the accumulate bit
+is set, the grid is cleared before pass 1 of every field. In accumulate mode
+the counts carry over from earlier fields or from APB preloads.
+
+The peak is the bin of the highest count, the lowest bin index among equal
+counts. With no votes after a clear it is bin 0 with count 0. The rule makes
+the peak independent of vote order.
+
+Gate and moments
+~~~~~~~~~~~~~~~~
+
+Pass 2 forms the same pairs and matches. The peak centre is
+``peak_dx = 16 * peak_bin_x - 504`` and ``peak_dy = 16 * peak_bin_y - 248``.
+A match is a correspondence when ``|dx - peak_dx| <= GATE`` and
+``|dy - peak_dy| <= GATE``. With ``x = ox``, ``y = oy``, ``u = mx``,
+``v = my``, each correspondence adds to the moments:
+
+===========  ======================  ===========================
+moment       sum of                  width
+===========  ======================  ===========================
+``n``        1                       14 bits, at most 15,328
+``Sx``       ``x``                   23 bits
+``Sy``       ``y``                   23 bits
+``Su``       ``u``                   23 bits
+``Sv``       ``v``                   23 bits
+``Sxx``      ``x*x + y*y``           33 bits unsigned
+``Sxu``      ``x*u + y*v``           33 bits unsigned
+``Sxv``      ``x*v - y*u``           32 bits signed
+===========  ======================  ===========================
+
+A field gives at most 7,664 pairs and 15,328 matches, and every width above
+holds that many terms of the largest value (511 and 255), so the sums never
+wrap.
+
+Solver
+~~~~~~
+
+The pose maps image to layout as ``u = a*x - b*y + tx`` and
+``v = b*x + a*y + ty``. All steps are exact integer arithmetic in this order:
+
+1. ``den = n*Sxx - Sx*Sx - Sy*Sy``. If ``den <= 0`` (``n < 2`` or all points
+   equal) the record has ``valid = 0`` and ``tx = ty = a = b = 0``.
+2. ``num_a = n*Sxu - Sx*Su - Sy*Sv`` and ``num_b = n*Sxv - Sx*Sv + Sy*Su``.
+3. ``A = sat18(rnd(num_a * 2^16, den))`` and ``B = sat18(rnd(num_b * 2^16,
+   den))``, the s18.16 values of ``a`` and ``b``.
+4. ``TX = sat16(rnd(Su*2^16 - A*Sx + B*Sy, n * 2^12))`` and
+   ``TY = sat16(rnd(Sv*2^16 - B*Sx - A*Sy, n * 2^12))``, the s16.4 values of
+   ``tx`` and ``ty``.
+
+``rnd(p, q)`` for ``q > 0`` rounds half away from zero:
+``sign(p) * floor((2|p| + q) / (2q))``. ``sat18`` limits to
+-131,072..131,071 and ``sat16`` to -32,768..32,767. s16.4 is a 16-bit two's
+complement number with four fraction bits, and s18.16 an 18-bit one with 16.
+The largest intermediate, ``n*Sxx``, needs 47 bits.
+
+Pose record
+~~~~~~~~~~~
+
+=============  ==========================================================
+bits           field
+=============  ==========================================================
+[15:0]         ``tx``, s16.4
+[31:16]        ``ty``, s16.4
+[49:32]        ``a = m cos(theta)``, s18.16
+[67:50]        ``b = m sin(theta)``, s18.16
+[81:68]        ``n``, correspondences
+[97:82]        peak count
+[108:98]       peak bin ``{bin_y, bin_x}``
+[117:109]      keypoint count ``K`` (0..256)
+[118]          solution valid
+[119]          keypoint overflow (keypoints were dropped)
+[120]          framing error (see the interface document)
+[127:121]      field sequence number, modulo 128, 0 for the first field
+               after a main reset
+=============  ==========================================================
+
+Pipeline and cycle budget
+-------------------------
+
+Field N+1 is ingested while field N is processed, so the pixel stream sets
+the throughput: 16,384 cycles a field. The two keypoint lists are used in
+turn. A list is filled during its field's ingest, processed after it, and
+released when pass 2 ends.
+
+========================  =========  ==========================================
+phase                     cycles     notes
+========================  =========  ==========================================
+ingest                    16,384     overlaps all below, one beat a cycle
+clear or seed sweep       128        all four vote banks, one word a cycle each
+pass 1, vote              3,832      7,664 pairs, two a cycle
+peak select               about 8    waits until the solver is free
+pass 2, refine            3,832      up to 7,664 at 2 refiner lanes
+solve                     at most 600  overlaps the next field's sweep and pass 1
+========================  =========  ==========================================
+
+Without conflicts a field's processing takes about 7,800 cycles (about 11,600
+at 2 lanes). The rest of the 16,384 is the conflict budget. When processing
+of field N has not released its list by the time field N+2 produces its first
+record, the record FIFO fills and ``px_ready`` falls.
+
+Keypoint FIFO depth. A record of ``m`` keypoints drains in ``ceil(m/2)``
+cycles and records arrive one a beat. The worst backlog at 256 keypoints comes
+from records of three keypoints: 85 records in 85 beats, of which 43 have
+drained, leaving 43. Records of 4, 5 and 6 keypoints leave 32, 34 and 29. The
+FIFO holds 48 records, which covers the worst case with the extractor's
+pipeline, so no field of up to 256 keypoints stalls the stream.
+
+Solver interlock. Peak select of field N+1 waits until the solver has handed
+record N to the pose output. The solver latches the keypoint count, flags,
+sequence number and peak of field N when it starts, because list N is
+released then and field N+1's pass 1 changes the bank peaks. The refiner's
+sums are cleared at the start of pass 2, which cannot begin before the solver
+is free. A ``pose_ready`` held low therefore stalls processing, then the
+lists, then ``px_ready``, and no record is lost or mixed.
+
+Vote loop
+~~~~~~~~~
+
+Each vote bank is a short pipeline beside its macro:
+
+- **Queue.** Two entries. An entry is a word address and four 3-bit slot
+  increments (0..4). The head, B0, drives the read address.
+- **B1.** The entry whose read was taken on the last edge. The macro's read
+  data arrives about 218 ps after the edge (240 ps with the 10% derate of its
+  typical-only view). The base word is R when R holds the same word, else R2
+  when R2 holds it, else the read data.
+- **R.** Base plus increments, each count saturated. R drives the write port
+  with a write mask of the slots that have a non-zero increment.
+- **R2.** The word that R wrote on the last edge. A two-port read of a word
+  written on the same edge is undefined, so R2 covers it.
+
+R to bypass select to saturating adder to R is the one-cycle loop. It is
+timed register to register with no exception. The word compares for B1
+against R and R2 are made in B0, one cycle early, from the head's address.
+An entry is written into the macro on the third edge after it reaches B0 and
+at most five edges after it enters the queue.
+
+Each bank tracks its own peak (count, bin) from every word it writes and,
+in accumulate mode, from every word its seed sweep reads. Field control
+compares the four bank peaks after pass 1.
+
+Units
+-----
+
+Every unit is one module in one file under ``rtl/``. The top is
+``bandicoot_aln``. Sizes are from synthesis (see the run records).
+
+=========================  =====================================================
+unit                       function
+=========================  =====================================================
+``aln_pixel_in``           input registers at the west pins, two-beat skid
+                           buffer, registered ``px_ready``
+``aln_keypoint_extract``   binarize, two previous binary lines in flops,
+                           classify, framing, keypoint limit, 48-record FIFO
+``aln_keypoint_list``      drains records into list words, two lists in
+                           ``fakeram7_256x32`` macros, ownership and counts
+``aln_pair_former``        33-keypoint window, two pairs a cycle, hash
+``aln_hash_table``         four ``fakeram_256x64`` banks, two lookups a cycle,
+                           bank-conflict stall, APB window port
+``aln_vote_lane``          one bucket entry: type check, bin, gate test (x4)
+``aln_vote_crossbar``      lanes to banks, merge of votes for one word
+``aln_vote_bank``          queue, read-modify-write with bypass, peak, sweeps,
+                           APB window port, one ``fakeregfile_128x64`` (x4)
+``aln_refiner``            correspondence queue, ``REFINE_LANES`` lanes of
+                           products and accumulators, sum of lanes
+``aln_solver``             sequential solve, rounding, saturation, record
+``aln_pose_out``           output register slice at the east pins
+``aln_apb_bridge``         APB3 slave on ``apb_pclk``, four-phase handshake
+``aln_regs``               registers, counters, memory windows on ``clk``
+``aln_field_ctrl``         list ownership, sweeps, passes, peak select, solve
+``aln_sync``               two-flop synchronizer
+``aln_reset_sync``         reset synchronizer with ``test_mode`` bypass
+``aln_clock_gate``         wrapper of ``ICGx1_ASAP7_75t_L``
+``aln_sram_256x32``        wrapper of ``fakeram7_256x32``
+``aln_sram_256x64``        wrapper of ``fakeram_256x64``
+``aln_sram_2p_128x64``     wrapper of ``fakeregfile_128x64``
+=========================  =====================================================
+
+``REFINE_LANES`` is a parameter of the top (2 to 4). Each refiner lane takes
+one correspondence a cycle. At fewer than four lanes the correspondence queue
+stalls pass 2 when more matches fall in the gate than the lanes take.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+All signals below are on ``clk``, active high, and ``rst`` is the main
+domain's synchronized reset. A ``valid``/``ready`` pair transfers when both
+are high on an edge. "Pulse" means high for one cycle.
+
+``aln_pixel_in``:
+``px_valid``, ``px_sof``, ``px_data[63:0]``, ``px_ready`` (ports);
+``beat_valid``, ``beat_sof``, ``beat_data[63:0]`` out, ``beat_ready`` in.
+
+``aln_keypoint_extract``:
+``beat_*`` in, ``beat_ready`` out; ``threshold[7:0]``, ``run`` in;
+record stream out: ``rec_valid``, ``rec_ready`` in, ``rec_row[7:0]``,
+``rec_beat[5:0]``, ``rec_mask[7:0]``, ``rec_types[23:0]`` (type of offset
+``i`` at ``[3i+2:3i]``), ``rec_last`` (end-of-field marker, mask may be
+empty), ``rec_framing``, ``rec_overflow`` (valid with ``rec_last``);
+status out: ``field_open``, ``fifo_empty``, ``framing_event`` (pulse),
+``dropped_count[16:0]`` and ``dropped_valid`` (pulse) at each field's end.
+
+``aln_keypoint_list``:
+record stream in; ``list_full[1:0]`` out and for each list
+``list_keypoints[9*i+8:9*i]``, ``list_words[9*i+8:9*i]``,
+``list_framing[i]``, ``list_overflow[i]``; ``list_release[1:0]`` in
+(pulse); read port ``rd_en``, ``rd_sel``, ``rd_addr[7:0]`` in,
+``rd_data[26:0]`` out one cycle later. Lists are filled 0, 1, 0, 1 from
+reset; a record is taken only while the list being filled is free.
+
+``aln_field_ctrl``:
+list status in, ``list_release`` out; ``sweep_start`` (pulse),
+``sweep_seed`` (accumulate), ``sweep_done[3:0]`` from the banks;
+``pass_start`` (pulse), ``pass_two``, ``pass_list``, ``pass_keypoints[8:0]``,
+``pass_words[8:0]`` to the pair former, ``pass_done`` from it;
+``engine_idle`` from the lanes, crossbar and banks, ``refiner_idle``;
+bank peaks in; ``peak_bin[10:0]``, ``peak_count[15:0]`` out (held from peak
+select until the next one); ``refiner_clear`` (pulse); ``solve_start``
+(pulse) with ``solve_keypoints``, ``solve_framing``, ``solve_overflow``,
+``solve_peak_bin``, ``solve_peak_count``; ``solver_busy`` in; ``run``,
+``field_open``, ``fifo_empty`` in; ``idle`` out.
+
+``aln_pair_former``:
+pass control in, ``pass_done`` out; list read port out; pairs out:
+``pair_valid[1:0]``, ``pair_ready`` in (both pairs move together),
+for pair ``p``: ``pair_bank[2p+1:2p]``, ``pair_bucket[8p+7:8p]``,
+``pair_ox[9p+8:9p]``, ``pair_oy[8p+7:8p]``, ``pair_tp[6p+5:6p]``.
+
+``aln_hash_table``:
+pairs in; lookups out to the lanes: ``look_valid[1:0]``, ``look_ready`` in,
+``look_entries[128p+...]`` (the 64-bit bucket of pair ``p``),
+``look_ox``, ``look_oy``, ``look_tp`` per pair; APB window port
+``win_req``, ``win_write``, ``win_addr[10:0]`` (``{bank, bucket, entry}``),
+``win_wdata[31:0]`` in, ``win_ack`` (pulse) and ``win_rdata[31:0]`` out.
+
+``aln_vote_lane``:
+one lookup entry in, ``pass_two``, ``peak_bin``, ``gate[7:0]`` in;
+pass 1 out: ``vote_valid``, ``vote_bank[1:0]``, ``vote_word[6:0]``,
+``vote_slot[1:0]``, ``vote_ready`` in; pass 2 out: ``corr_valid``,
+``corr_x[8:0]``, ``corr_y[7:0]``, ``corr_u[8:0]``, ``corr_v[7:0]``,
+``corr_ready`` in; ``busy`` out.
+
+``aln_vote_crossbar``:
+four votes in with their ``vote_ready`` out; for each bank ``enq_valid``,
+``enq_word[6:0]``, ``enq_inc[11:0]`` (slot ``s`` at ``[3s+2:3s]``),
+``enq_ready`` in; ``busy`` out.
+
+``aln_vote_bank`` (parameter ``BANK``):
+queue input as above; ``sweep_start``, ``sweep_seed`` in, ``sweep_done``
+out; ``busy`` out; ``peak_count[15:0]``, ``peak_bin[10:0]`` out; APB window
+port ``win_req``, ``win_write``, ``win_addr[7:0]`` (``{word, half}``),
+``win_wdata[31:0]`` in, ``win_ack`` (pulse), ``win_rdata[31:0]`` out.
+
+``aln_refiner``:
+four correspondences in with ``corr_ready`` out; ``clear`` in; ``idle`` out;
+sums out: ``sum_n[13:0]``, ``sum_x``, ``sum_y``, ``sum_u``, ``sum_v``
+(23 bits), ``sum_xx``, ``sum_xu`` (33 bits), ``sum_xv`` (32 bits, signed),
+valid whenever ``idle`` is high.
+
+``aln_solver``:
+``solve_start`` and the latched field values and sums in; ``busy`` out;
+record out: ``rec_valid``, ``rec_data[127:0]``, ``rec_ready`` in. The
+solver keeps the sequence number and counts it up for each record.
+
+``aln_pose_out``:
+record in, ``pose_valid``, ``pose_data[127:0]``, ``pose_ready`` (ports).
+
+Clocks, resets and modes
+------------------------
+
+============  ===========  =========  ========  =================================
+clock         port         func       shift     domain
+============  ===========  =========  ========  =================================
+``clk``       ``clk``      1.0 ns     10 ns     everything but the APB slave
+``apb_pclk``  ``apb_pclk`` 10 ns      10 ns     ``aln_apb_bridge``
+============  ===========  =========  ========  =================================
+
+The clocks are asynchronous. Uncertainty is 30 ps setup on ``clk``, 300 ps
+on ``apb_pclk`` and 10 ps hold on both, with 5% OCV on cells and nets and 10%
+on the SRAM macros, whose Liberty is a typical view only.
+
+Every flop has a synchronous reset or none. ``rst_n`` and ``apb_presetn`` are
+asynchronous pins, each taken through ``aln_reset_sync`` (two flops) into its
+own domain. ``test_mode`` bypasses both synchronizers so that scan controls
+the resets. Each domain sees the other's synchronized reset through
+``aln_sync``.
+
+The only crossings are the four-phase request and acknowledge of the APB
+bridge (request, write flag, address and data held while the request is
+high; read data and error held while the acknowledge is high), the two reset
+status synchronizers, and the reset pins. The main side's acknowledge, read
+data and error registers have no reset. They are loaded only on the edge on
+which an access is carried out, and the acknowledge falls only when the
+request has fallen. This keeps read data stable for the bridge and makes the
+outcome of an access in flight at a main reset exact (see the interface
+document). The main side leaves reset waiting for the request to be low, so a
+request raised before or during a main reset is never carried out.
+
+Reset lengths. Either reset must be held low for at least six ``apb_pclk``
+periods (60 ns, 60 ``clk`` cycles): two periods for the other domain's
+synchronizer plus one for a late resolution, one for the bridge, and margin
+for the main pipeline to clear.
+
+Clock gates. ``aln_clock_gate`` wraps the kit's ``ICGx1_ASAP7_75t_L`` with
+its test enable on ``scan_en``. Each gate's enable includes the domain's
+synchronized reset, so that gated registers see their synchronous reset, and
+the occupancy of the stages behind it, so that a unit always drains after its
+input stops. Gates sit on the extractor, the pair former and lanes, the
+refiner, the solver and each vote bank.
+
+Modes. ``func`` runs ``clk`` at 1.0 ns. ``shift`` runs both clocks at 10 ns
+with ``scan_en`` high and ``test_mode`` high. Full scan uses muxed-D scan
+flops: 15 chains on ``clk`` and 1 on ``apb_pclk``, each under 500 flops,
+stitched by location after global placement, with no chain ending on a
+synchronizer's first stage.
