@@ -61,7 +61,11 @@ Framing. A field is open from its ``px_sof`` beat to its 16,384th beat.
   field.
 - A beat without ``px_sof`` while no field is open is accepted and dropped.
   The first such beat after a field closes counts one framing error, and the
-  next field's record has the framing error flag set.
+  next field's record has the framing error flag set. Beats before the first
+  ``px_sof`` after a main reset are dropped without an error.
+- A beat with ``px_sof`` inside a field while the run bit is clear closes the
+  field short with the framing flag and is dropped, since no new field may
+  open.
 - ``FRAMING_ERRORS`` counts both cases.
 
 Keypoints. More than 256 keypoints in a field: the first 256 in raster order
@@ -85,24 +89,24 @@ Registers
 
 APB3, 32 bits, word addresses. Reset values apply after a main reset.
 
-==========  ====================  ====  ===========  ================================
-address     name                  type  reset        fields
-==========  ====================  ====  ===========  ================================
-``0x0000``  ``CTRL``              RW    ``0x0``      [0] run, [1] accumulate
-``0x0004``  ``THRESHOLD``         RW    ``0x80``     [7:0] binarization threshold
-``0x0008``  ``GATE``              RW    ``0x08``     [7:0] gate in pixels
-``0x000C``  ``STATUS``            RO    ``0x1``      [0] idle, [1] field open,
-                                                     [2] processing, [3] record
-                                                     waiting at the pose output
-``0x0010``  ``FIELD_COUNT``       RO    ``0x0``      [15:0] records handed to the
-                                                     pose output, wrapping
-``0x0014``  ``FRAMING_ERRORS``    RO    ``0x0``      [15:0] saturating count
-``0x0018``  ``DROPPED_KEYPOINTS`` RO    ``0x0``      [16:0] keypoints dropped in
-                                                     the last field that closed
-``0x001C``  ``ID``                RO    ``0x414C4E01``  block identifier
-``0x1000``  vote grid window      RW    kept         see below
-``0x2000``  hash table window     RW    kept         see below
-==========  ====================  ====  ===========  ================================
+==========  ======================  ====  ==============  ================================
+address     name                    type  reset           fields
+==========  ======================  ====  ==============  ================================
+``0x0000``  ``CTRL``                RW    ``0x0``         [0] run, [1] accumulate
+``0x0004``  ``THRESHOLD``           RW    ``0x80``        [7:0] binarization threshold
+``0x0008``  ``GATE``                RW    ``0x08``        [7:0] gate in pixels
+``0x000C``  ``STATUS``              RO    ``0x1``         [0] idle, [1] field open,
+                                                          [2] processing, [3] record
+                                                          waiting at the pose output
+``0x0010``  ``FIELD_COUNT``         RO    ``0x0``         [15:0] records handed to the
+                                                          pose output, wrapping
+``0x0014``  ``FRAMING_ERRORS``      RO    ``0x0``         [15:0] saturating count
+``0x0018``  ``DROPPED_KEYPOINTS``   RO    ``0x0``         [16:0] keypoints dropped in
+                                                          the last field that closed
+``0x001C``  ``ID``                  RO    ``0x414C4E01``  block identifier
+``0x1000``  vote grid window        RW    kept            see below
+``0x2000``  hash table window       RW    kept            see below
+==========  ======================  ====  ==============  ================================
 
 Unused bits read 0 and ignore writes. An access to an address outside the
 map, or a write to a read-only register, completes with ``apb_pslverr`` and
@@ -126,7 +130,10 @@ Run bit
 
 Setting run lets the next ``px_sof`` beat open a field. Clearing run takes
 effect at the field boundary: a field already open is accepted to its end
-and processed, and after it ``px_ready`` stays low. ``STATUS.idle`` becomes 1
+and processed. ``px_ready`` is registered, so up to two beats after the last
+one of the field can still be accepted into the input skid buffer. They are
+held there, not processed, until run is set again; after them ``px_ready``
+stays low. ``STATUS.idle`` becomes 1
 when run is clear, no field is open, every list and unit is empty, and the
 last record has left the solver. A record may still wait in the pose output.
 

@@ -35,18 +35,18 @@ centre is a keypoint when its 3 x 3 binary neighbourhood equals one of the
 eight masks below exactly (rows top to bottom, ``1`` foreground). The masks
 are disjoint, so no priority is needed.
 
-====  ===============  =========  =========  =========
-type  name             row y-1    row y      row y+1
-====  ===============  =========  =========  =========
-0     top-left corner  ``000``    ``011``    ``011``
-1     top-right corner ``000``    ``110``    ``110``
-2     bottom-left      ``011``    ``011``    ``000``
-3     bottom-right     ``110``    ``110``    ``000``
-4     line end, up     ``000``    ``010``    ``010``
-5     line end, down   ``010``    ``010``    ``000``
-6     line end, left   ``000``    ``011``    ``000``
-7     line end, right  ``000``    ``110``    ``000``
-====  ===============  =========  =========  =========
+====  ================  =========  =========  =========
+type  name              row y-1    row y      row y+1
+====  ================  =========  =========  =========
+0     top-left corner   ``000``    ``011``    ``011``
+1     top-right corner  ``000``    ``110``    ``110``
+2     bottom-left       ``011``    ``011``    ``000``
+3     bottom-right      ``110``    ``110``    ``000``
+4     line end, up      ``000``    ``010``    ``010``
+5     line end, down    ``010``    ``010``    ``000``
+6     line end, left    ``000``    ``011``    ``000``
+7     line end, right   ``000``    ``110``    ``000``
+====  ================  =========  =========  =========
 
 A 2 x 2 foreground square gives four corners, a rectangle of any larger size
 gives its four corner pixels, and a one-pixel-wide line gives an end at each
@@ -96,11 +96,15 @@ With ``K`` keypoints in the list, each anchor ``i`` pairs with partners
 
 - ``qdx = (bx - ax + 512) >> 2`` (8 bits), ``qdy = (by - ay) >> 2`` (6 bits,
   ``by >= ay`` in raster order);
-- ``key[19:0] = {ta, tb, qdx, qdy}``;
+- ``key[19:0] = {ta, tb, qdy, qdx}``;
 - ``h[9:0] = key[9:0] ^ key[19:10]``, hash bank ``h[1:0]``, bucket
   ``h[9:2]``;
 - observed type pair ``tp = {ta, tb}``, observed position ``(ox, oy) =
   (ax, ay)``.
+
+The two pairs of a cycle have neighbouring partners, which usually differ in
+the low bits of ``qdx``. The hash bank is ``qdx[1:0] ^ qdy[3:2]``, so the two
+lookups of a cycle seldom meet in one hash bank.
 
 Hash table
 ~~~~~~~~~~
@@ -222,16 +226,16 @@ the throughput: 16,384 cycles a field. The two keypoint lists are used in
 turn. A list is filled during its field's ingest, processed after it, and
 released when pass 2 ends.
 
-========================  =========  ==========================================
-phase                     cycles     notes
-========================  =========  ==========================================
-ingest                    16,384     overlaps all below, one beat a cycle
-clear or seed sweep       128        all four vote banks, one word a cycle each
-pass 1, vote              3,832      7,664 pairs, two a cycle
-peak select               about 8    waits until the solver is free
-pass 2, refine            3,832      up to 7,664 at 2 refiner lanes
-solve                     at most 600  overlaps the next field's sweep and pass 1
-========================  =========  ==========================================
+========================  ============  ==========================================
+phase                     cycles        notes
+========================  ============  ==========================================
+ingest                    16,384        overlaps all below, one beat a cycle
+clear or seed sweep       128           all four vote banks, one word a cycle each
+pass 1, vote              3,832         7,664 pairs, two a cycle
+peak select               about 8       waits until the solver is free
+pass 2, refine            3,832         up to 7,664 at 2 refiner lanes
+solve                     at most 600   overlaps the next field's sweep and pass 1
+========================  ============  ==========================================
 
 Without conflicts a field's processing takes about 7,800 cycles (about 11,600
 at 2 lanes). The rest of the 16,384 is the conflict budget. When processing
@@ -239,11 +243,15 @@ of field N has not released its list by the time field N+2 produces its first
 record, the record FIFO fills and ``px_ready`` falls.
 
 Keypoint FIFO depth. A record of ``m`` keypoints drains in ``ceil(m/2)``
-cycles and records arrive one a beat. The worst backlog at 256 keypoints comes
-from records of three keypoints: 85 records in 85 beats, of which 43 have
-drained, leaving 43. Records of 4, 5 and 6 keypoints leave 32, 34 and 29. The
-FIFO holds 48 records, which covers the worst case with the extractor's
-pipeline, so no field of up to 256 keypoints stalls the stream.
+cycles and records arrive one a beat, so the backlog grows by one record for
+every cycle of drain work beyond the first of each record. At most 256
+keypoints of a field are pushed. The worst burst is a run of ``a`` records of
+five keypoints (three cycles each) followed by ``b`` records of one: the
+backlog after ``a + b`` beats is ``2(a + b)/3`` while ``b <= 2a``, and with
+``5a + b <= 256`` it peaks at 72 records (``a = 36``, ``b = 72``). Runs of
+threes and ones, or of sixes and ones, peak at 64. The FIFO holds 80 records,
+which covers 72 plus the extractor's pipeline and the end-of-field marker, so
+no field of up to 256 keypoints stalls the stream.
 
 Solver interlock. Peak select of field N+1 waits until the solver has handed
 record N to the pose output. The solver latches the keypoint count, flags,
@@ -291,7 +299,7 @@ unit                       function
 ``aln_pixel_in``           input registers at the west pins, two-beat skid
                            buffer, registered ``px_ready``
 ``aln_keypoint_extract``   binarize, two previous binary lines in flops,
-                           classify, framing, keypoint limit, 48-record FIFO
+                           classify, framing, keypoint limit, 80-record FIFO
 ``aln_keypoint_list``      drains records into list words, two lists in
                            ``fakeram7_256x32`` macros, ownership and counts
 ``aln_pair_former``        33-keypoint window, two pairs a cycle, hash
@@ -408,12 +416,12 @@ record in, ``pose_valid``, ``pose_data[127:0]``, ``pose_ready`` (ports).
 Clocks, resets and modes
 ------------------------
 
-============  ===========  =========  ========  =================================
-clock         port         func       shift     domain
-============  ===========  =========  ========  =================================
-``clk``       ``clk``      1.0 ns     10 ns     everything but the APB slave
-``apb_pclk``  ``apb_pclk`` 10 ns      10 ns     ``aln_apb_bridge``
-============  ===========  =========  ========  =================================
+============  ============  =========  ========  =================================
+clock         port          func       shift     domain
+============  ============  =========  ========  =================================
+``clk``       ``clk``       1.0 ns     10 ns     everything but the APB slave
+``apb_pclk``  ``apb_pclk``  10 ns      10 ns     ``aln_apb_bridge``
+============  ============  =========  ========  =================================
 
 The clocks are asynchronous. Uncertainty is 30 ps setup on ``clk``, 300 ps
 on ``apb_pclk`` and 10 ps hold on both, with 5% OCV on cells and nets and 10%
@@ -453,3 +461,331 @@ with ``scan_en`` high and ``test_mode`` high. Full scan uses muxed-D scan
 flops: 15 chains on ``clk`` and 1 on ``apb_pclk``, each under 500 flops,
 stitched by location after global placement, with no chain ending on a
 synchronizer's first stage.
+
+Floorplan
+---------
+
+The ten macros stand in two rows along the north and south core edges, and
+the logic fills the channels between them and the band across the middle.
+Data flows from west to east. Figures that rest on the estimated cell area
+are marked as estimates, and the outline is fixed at RTL freeze from the
+synthesized area.
+
+Outline
+~~~~~~~
+
+We size the core for 52% starting utilization, counted as standard-cell and
+macro area over core area, at an aspect ratio of 1.6:1. Core sizes are whole
+sites (0.054 um) and rows (0.27 um). The die adds 1.08 um (four rows) on each
+side for the pin shapes.
+
+=========================  ===========  ========================================
+item                       area (um2)   basis
+=========================  ===========  ========================================
+standard cells             5,000        estimate
+macros                     4,635        two 256x32, four 256x64, four 128x64
+core at 52% and 1.6:1      18,529       172.2 x 107.6 um (estimate)
+core                       18,662       172.8 x 108.0 um, 3,200 sites x 400 rows
+die                        19,274       174.96 x 110.16 um
+=========================  ===========  ========================================
+
+The starting utilization on the chosen core is 51.6% (estimate).
+
+Macros
+~~~~~~
+
+The macros' signal pins all lie on one side edge (the west edge in R0), on
+M4. Each macro is placed flush with the north or south core edge, and its
+pin edge faces the channel that holds its logic. The hash and vote banks
+stand in pairs whose pin edges face one shared channel. The keypoint lists
+face east into the channel of the list and pair-former logic. North macros
+are mirrored about the x axis against their south partners, so that pin
+order is symmetric about the middle of the core.
+
+Coordinates are the lower-left corner of the placed macro in die
+coordinates. The core starts at (1.08, 1.08).
+
+=====  ======================  ==========================  =======  ===============  =========
+macro  master                  unit                        orient   lower left (um)  pins face
+=====  ======================  ==========================  =======  ===============  =========
+KL0    ``fakeram7_256x32``     ``aln_keypoint_list``, 0    R180     19.44, 67.08     east
+KL1    ``fakeram7_256x32``     ``aln_keypoint_list``, 1    MY       19.44, 1.08      east
+HT0    ``fakeram_256x64``      ``aln_hash_table``, bank 0  R180     46.17, 67.08     east
+HT2    ``fakeram_256x64``      ``aln_hash_table``, bank 2  MY       46.17, 1.08      east
+HT1    ``fakeram_256x64``      ``aln_hash_table``, bank 1  MX       81.27, 67.08     west
+HT3    ``fakeram_256x64``      ``aln_hash_table``, bank 3  R0       81.27, 1.08      west
+VB0    ``fakeregfile_128x64``  ``aln_vote_bank``, 0        R180     116.37, 75.48    east
+VB2    ``fakeregfile_128x64``  ``aln_vote_bank``, 2        MY       116.37, 1.08     east
+VB1    ``fakeregfile_128x64``  ``aln_vote_bank``, 1        MX       143.10, 75.48    west
+VB3    ``fakeregfile_128x64``  ``aln_vote_bank``, 3        R0       143.10, 1.08     west
+=====  ======================  ==========================  =======  ===============  =========
+
+Halos, channels and rows
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro has a placement halo of 2.16 um (40 sites) on every side that is
+not on the core edge. This covers the 2 um keep-out of the macro power grid,
+inside which the followpins are cut.
+
+Rows shorter than 14 um beside a macro get no tap cells. For that reason the
+macros are flush with the core edges, which leaves no row slivers above or
+below them, and each channel between two macros is at least 14 um of rows
+plus two halos (18.32 um). With macro origins on the site grid, the channels
+are 18.36 to 18.38 um wide.
+
+====================  ====================  =========  ===================================
+region                core x (um)           width      contents
+====================  ====================  =========  ===================================
+west                  0 to 18.36            18.36      ``aln_pixel_in``,
+                                                       ``aln_keypoint_extract``
+channel A             26.72 to 45.09        18.37      list drain and read,
+                                                       ``aln_pair_former``
+channel B             61.81 to 80.19        18.38      ``aln_hash_table``
+channel D             96.91 to 115.29       18.38      ``aln_vote_lane`` (x4)
+channel C             123.65 to 142.02      18.37      ``aln_vote_crossbar``,
+                                                       ``aln_vote_bank`` logic (x4)
+east                  150.38 to 172.80      22.42      ``aln_refiner``, ``aln_solver``,
+                                                       ``aln_pose_out``
+====================  ====================  =========  ===================================
+
+The macro rows are nearly full. Their macros (58.52 um) and six regions of
+the minimum width need 168.68 um of the 172.8 um core, and the spare width
+goes to the east region, where the refiner and the solver sit. The core can
+therefore not be made narrower than 168.7 um, whatever area synthesis gives.
+
+The middle band is 24.0 um high beside the lists and hash banks and 40.8 um
+beside the vote banks (19.7 and 36.5 um of rows inside the halos). It holds
+the pair-former window, the lanes and the refiner lanes that do not fit in
+their channels. The crossbar sits in channel C at the height of the band, at
+equal distance from the four vote banks, and each bank's read-modify-write
+logic sits at the pin edge of its macro, where the bypass loop closes.
+``aln_apb_bridge``, ``aln_regs`` and ``aln_field_ctrl`` sit at the south in
+channels D and C, next to their pins.
+
+The macro inputs need hold buffers at every corner, and we keep room for
+about five on each input (estimate). The largest share falls in channel C,
+where the four vote banks have 584 inputs and the buffers take about
+210 um2, or 11% of the channel.
+
+Rows and taps. The core has 400 rows of 0.27 um. Tap cells
+(``TAPCELL_ASAP7_75t_L``) are placed every 25 um along each row, with end
+caps at the row ends and at the halos.
+
+Pins
+~~~~
+
+Pin counts follow the port widths in the interface document. Pins on the
+west and east edges are on M4, and pins on the north and south edges on M5.
+
+=====  ===============================================  =====  ==================================
+edge   ports                                            pins   placement
+=====  ===============================================  =====  ==================================
+west   ``px_valid``, ``px_sof``, ``px_data``,           67     centred on the west region
+       ``px_ready``
+east   ``pose_valid``, ``pose_data``, ``pose_ready``    130    over the full height of the east
+                                                               region
+south  ``apb_*`` (85), ``test_mode``, ``scan_en``,      119    only between the south macros,
+       ``scan_in``, ``scan_out`` (34)                          APB in channels D and C, scan and
+                                                               test in channels A and B
+north  ``clk``, ``rst_n``                               2      centre of the north edge
+=====  ===============================================  =====  ==================================
+
+The north centre (core x 86.4 um) lies over HT1. The clock and reset nets
+therefore cross the macro above M4 to the middle band, where the clock root
+buffer is placed at the centre of the register area.
+
+Power grid
+----------
+
+The block has one supply (``VDD``, ``VSS``). Signals are routed on M1 to M7,
+and M8 and M9 carry only the supply.
+
+=====  ==========  =====================================  ==========  ================
+layer  direction   use                                    width (um)  pitch (um)
+=====  ==========  =====================================  ==========  ================
+M1     along rows  followpins                             0.018       0.54
+M2     along rows  followpins                             0.018       0.54
+M5     vertical    straps, also over the macros           0.12        5.4
+M6     horizontal  straps                                 0.288       5.4
+M7     vertical    connections from M6 to M8              0.544       10.8
+M8     horizontal  straps, block pins                     1.6         10.8
+M9     vertical    straps, block pins                     1.6         10.8
+=====  ==========  =====================================  ==========  ================
+
+The pitch is that of one net, and the ``VDD`` and ``VSS`` straps of a layer
+stand side by side. The grid takes 4% of the M5 tracks and 10% of the M6 and
+M7 tracks. The macros' supply pins are M4 stripes across the macro, and the
+M5 straps cross them with vias. Because the narrowest macro is 8.36 um wide,
+at least one ``VDD`` and one ``VSS`` strap crosses each macro. The via
+arrays from M6 to M7 and from M8 to M9 need a cut pitch wider than the tool
+default to meet the V6 and V8 spacing rules.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% per rail at the typical corner (21 mV at 0.7 V), measured
+from the block's M9 pins. We estimate the drop level by level, treating each
+level as straps with a uniform load fed at both ends by the level above.
+Sheet resistances follow the kit's extraction values (1.27 ohm/sq on M1, 0.83
+on M2, 0.38 to 0.46 on M5 to M7, and 0.4 on M8 and M9), and one via cut is 12
+to 17 ohm up to V4.
+
+=================================  =============  ==================================
+load                               power (mW)     basis
+=================================  =============  ==================================
+macros                             23.0           3.0, 2.0 and 1.5 mW per 256x64,
+                                                  128x64 and 256x32 (estimates)
+logic                              20.0           estimate, 4 uW per um2 of cells
+total                              43.0           61 mA per rail (estimate)
+=================================  =============  ==================================
+
+The worst point is under a vote bank. A ``fakeregfile_128x64`` draws 2.9 mA
+into an area of 281 um2 and may be crossed by a single strap of each net, and
+the column of the vote banks and channel C draws 1.35 times the average
+current density. Both columns below take that density from M6 upwards.
+
+=============================================  ============  ===============
+section                                        logic (mV)    vote bank (mV)
+=============================================  ============  ===============
+M1 and M2 rails between M5 straps              0.11
+vias from M2 to M5                             0.27
+M5 straps between M6 straps                    0.16
+M4 macro pins to one M5 strap (45 vias)                      0.75
+M5 strap over the macro                                      1.20
+M6 to M7                                       0.46          0.46
+M7 to M8                                       0.52          0.52
+M8 to M9                                       0.18          0.18
+total                                          1.7 (0.24%)   3.1 (0.44%)
+=============================================  ============  ===============
+
+The estimate is well inside the 3% limit and inside the 1% that the block
+keeps of the limit, which is shared with the chip grid (Bandicoot-ALN
+integration notes, section Power). It assumes the M9 straps are fed along
+their length, as the block's sign-off check does.
+
+Port timing budgets
+-------------------
+
+Port delays count from the mean clock arrival at the block's registers, so
+the clock insertion delay is not charged to the ports. What is left inside
+the block is the period less the external delay and the setup uncertainty.
+OCV (5%) and the spread of the port registers around the mean arrival come
+out of that.
+
+==============================  ====  ===========  ============  ============  ===========
+ports                           dir   period (ps)  outside (ps)  uncertainty   inside (ps)
+                                                                 (ps)
+==============================  ====  ===========  ============  ============  ===========
+``px_valid``, ``px_sof``,       in    1,000        650           30            320
+``px_data``
+``px_ready``                    out   1,000        650           30            320
+``pose_ready``                  in    1,000        450           30            520
+``pose_valid``, ``pose_data``   out   1,000        450           30            520
+APB inputs and outputs          both  10,000       5,000         300           4,700
+``scan_in``, ``scan_out``       both  10,000       5,000         30 (300 on    4,970
+(shift)                                                          chain 15)     (4,700)
+all other ports                 both  period       half the      as the clock  the rest
+                                                   period
+==============================  ====  ===========  ============  ============  ===========
+
+The pixel stream ports are the tight ones, because the upstream tile sits
+across the die. Each of them ends or starts at a register at the west pins
+(``aln_pixel_in``), and ``px_ready`` comes straight from a register that is
+fed by the back-pressure logic over a full cycle. The path that matters is
+from that register to the pin.
+
+=================================================  ===========
+``px_ready``, register to pin                      ps
+=================================================  ===========
+inside the block                                   320
+OCV on the launch clock (5% of an estimated 300)   -15
+register clock within 30 ps of the mean arrival    -30
+left for clock to output, buffer and wire          275
+clock to output at SS (``DFFHQNx1``, small load)   about 70
+output buffer into 5 fF and wire (estimate)        about 40
+margin (estimate)                                  about 165
+=================================================  ===========
+
+The input registers see the same 320 ps less the early OCV on their clock
+(15), the 30 ps spread and their setup time, about 260 ps for the input
+buffer and wire (estimate). To keep these margins, the pixel-stream
+registers are placed within the west region next to their pins, and the
+pose registers within the east region.
+
+Derived sizes
+-------------
+
+Moment accumulators
+~~~~~~~~~~~~~~~~~~~
+
+A field has at most 15,328 correspondences (7,664 pairs of two matches).
+Because 15,328 < 2^14, 14 guard bits over the width of the largest term hold
+any sum. A single refiner lane can receive all correspondences of a field,
+and each lane accumulator therefore has the full width. The sum of the lanes
+is bounded by the same figure and needs no further bit.
+
+===========  ===============  ==========  ==========  ============  =====
+moment       largest term     term bits   largest     bits needed   width
+                                          sum
+===========  ===============  ==========  ==========  ============  =====
+``n``        1                1           15,328      14            14
+``Sx``       511              9           7,832,608   23            23
+``Sy``       255              8           3,908,640   22            23
+``Su``       511              9           7,832,608   23            23
+``Sv``       255              8           3,908,640   22            23
+``Sxx``      326,146          19          4.999e9     33            33
+``Sxu``      326,146          19          4.999e9     33            33
+``Sxv``      +-130,305        18 signed   +-1.997e9   32 signed     32
+===========  ===============  ==========  ==========  ============  =====
+
+``Sy`` and ``Sv`` carry one spare bit. The solver's ``n*Sxx`` is at most
+7.66e13 < 2^47.
+
+Vote counts
+~~~~~~~~~~~
+
+One field gives at most 15,328 votes to one bin, well below the saturation
+value of 65,535. Counts saturate only when they add up over fields in
+accumulate mode or start from APB preloads, which is why saturation is tested
+in accumulate mode. Four lanes can add at most four votes to one bin in a
+cycle, and a slot increment is 3 bits (0 to 4).
+
+Conflict budget
+~~~~~~~~~~~~~~~
+
+=================================  ===========  ===========
+phase                              4 lanes      2 lanes
+=================================  ===========  ===========
+clear or seed sweep                128          128
+pass 1                             3,832        3,832
+peak select                        8            8
+pass 2                             3,832        7,664
+total without conflicts            7,800        11,632
+budget (16,384 less the total)     8,584        4,752
+budget per pair and pass           0.56         0.31
+=================================  ===========  ===========
+
+The budget is spent on stall cycles. A hash-bank conflict (both pairs of a
+cycle in one hash bank) costs one cycle in either pass. A vote for a second
+word of one vote bank in the same cycle costs one cycle once that bank's
+queue is full. At fewer than four refiner lanes, pass 2 stalls when more
+correspondences arrive than the lanes take, which the 2-lane column already
+counts at its worst. The first record of field N+2 arrives at the earliest
+128 beats into that field, and the record FIFO then absorbs a few tens of
+beats more before ``px_ready`` falls. We keep both as margin and do not count
+them in the budget.
+
+Queue depths
+~~~~~~~~~~~~
+
+==============================  =======  ==================================================
+queue                           depth    reason
+==============================  =======  ==================================================
+input skid buffer               2 beats  ``px_ready`` is registered, so one beat is in
+                                         flight when it falls and one more is held in the
+                                         input register
+vote bank queue                 2        the head (B0) is read while the crossbar delivers
+                                         the next entry, so a one-cycle word conflict
+                                         passes without stalling the lanes
+keypoint record FIFO            80       derived in Pipeline and cycle budget
+==============================  =======  ==================================================

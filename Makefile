@@ -1,0 +1,50 @@
+# Bandicoot-ALN block build
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+PYTHON ?= python3
+THREADS ?= 8
+BUILD := build
+CONFIG := signoff/bandicoot_aln.toml
+
+.PHONY: all cases model-test sim lint ci signoff early check-floorplan clean
+
+all: place
+
+# MODEL AND CASES
+cases:
+	$(PYTHON) model/generate.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# RTL SIMULATION
+SIM_DIR := $(BUILD)/sim
+RTL := $(sort $(wildcard rtl/*.v))
+MODELS := $(sort $(wildcard tb/models/*.v))
+BENCH := $(sort $(wildcard tb/*.sv))
+TESTS ?= workload hotbin conflicts framing overflow saturate degenerate regs reset_main reset_apb reset_cross stall
+
+$(SIM_DIR)/Vbandicoot_aln_tb: $(RTL) $(MODELS) $(BENCH) $(wildcard tb/*.vh)
+	mkdir -p $(SIM_DIR)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) -Itb -Itb/models --top-module bandicoot_aln_tb \
+	  --Mdir $(SIM_DIR) -o Vbandicoot_aln_tb $(BENCH) $(RTL) $(MODELS) >$(SIM_DIR)/build.log 2>&1
+
+sim: $(SIM_DIR)/Vbandicoot_aln_tb
+	@pass=0; fail=0; for test in $(TESTS); do \
+	  if $(SIM_DIR)/Vbandicoot_aln_tb +test=$$test +period_ns=1 >$(SIM_DIR)/$$test.log 2>&1 && \
+	     tail -n 1 $(SIM_DIR)/$$test.log | grep -qx 'BENCH PASS'; then pass=$$((pass+1)); echo "PASS $$test"; \
+	  else fail=$$((fail+1)); echo "FAIL $$test: $$(grep -m1 'BENCH FAIL' $(SIM_DIR)/$$test.log)"; fi; done; \
+	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Itb/models --top-module bandicoot_aln $(RTL) $(MODELS)
+
+# SIGN-OFF
+early: $(BUILD)/flow/3_place.odb
+	signoff run $(CONFIG) --early $<
+
+signoff:
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf $(BUILD)/sim $(BUILD)/flow

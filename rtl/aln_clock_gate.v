@@ -1,0 +1,16 @@
+// Clock gate built on the kit's integrated clock gating cell.
+module aln_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+ICGx1_ASAP7_75t_L gate_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+);
+
+endmodule
