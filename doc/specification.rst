@@ -104,7 +104,9 @@ With ``K`` keypoints in the list, each anchor ``i`` pairs with partners
 
 The two pairs of a cycle have neighbouring partners, which usually differ in
 the low bits of ``qdx``. The hash bank is ``qdx[1:0] ^ qdy[3:2]``, so the two
-lookups of a cycle seldom meet in one hash bank.
+lookups of a cycle meet in one hash bank less often than with a spread by the
+high bits (about a third of the cycles on irregular layouts, more on regular
+lattices whose pitch is a multiple of 16 pixels).
 
 Hash table
 ~~~~~~~~~~
@@ -137,9 +139,9 @@ stored in four vote banks of 128 words of four 16-bit counts:
 - word ``{bin_y[4:2], bin_x[5:2]}``;
 - count slot ``bin_y[1:0]``, at word bits ``[16s+15:16s]``.
 
-Neighbouring bins in x always lie in different banks, and so do bins 4 apart
-in y or 4, 16 or 64 pixels apart in x, which keeps vertically and
-horizontally repeated patterns spread over the banks.
+Bins 1, 4 or 16 apart in x, or 4 apart in y, always lie in different
+banks, which spreads vertically and horizontally repeated patterns over the
+banks.
 
 In pass 1 each match adds one to its bin. Counts saturate at 65,535, so
 ``count = min(65535, count + votes)`` in any order. Unless the accumulate bit
