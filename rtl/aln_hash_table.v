@@ -77,13 +77,17 @@ always @(*) begin
     end
 end
 
+// A write is held off on an edge with the reset high, so that a window write
+// lands only on an edge that also raises its acknowledge.
+wire bank_we = (win_state == WIN_WRITE) & ~rst;
+
 genvar g;
 generate
     for (g = 0; g < 4; g = g + 1) begin : banks
         aln_sram_256x64 table_bank (
             .clk   (clk),
             .ce    (bank_ce[g]),
-            .we    (win_state == WIN_WRITE),
+            .we    (bank_we),
             .addr  (bank_addr[g]),
             .wdata (win_bucket_wdata),
             .rdata (bank_rdata[g])

@@ -239,8 +239,10 @@ end
 // No reset here. These are loaded only on the edge that carries out an access,
 // and the acknowledge clears only once the request is low, so an access caught
 // by a main reset is either fully done or was never started.
+// A window unit acknowledges one edge after its memory write, so its
+// acknowledge is taken even with the reset high; the write has landed.
 always @(posedge clk) begin
-    if (!rst && (register_done || window_done)) begin
+    if ((!rst && register_done) || window_done) begin
         ack <= 1'b1;
     end else if (!req_sync) begin
         ack <= 1'b0;
@@ -251,7 +253,7 @@ always @(posedge clk) begin
     if (!rst && register_done) begin
         ack_error <= decode_error;
         ack_rdata <= (decode_error | command_write) ? 32'd0 : register_rdata;
-    end else if (!rst && window_done) begin
+    end else if (window_done) begin
         ack_error <= 1'b0;
         ack_rdata <= command_write ? 32'd0 : window_rdata;
     end

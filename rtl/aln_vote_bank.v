@@ -214,12 +214,16 @@ always @(*) begin
     end
 end
 
+// A write is held off on an edge with the reset high, so that a window write
+// lands only on an edge that also raises its acknowledge.
+wire grid_wen = write_enable & ~rst;
+
 aln_sram_2p_128x64 grid (
     .clk   (clk),
     .ren   (read_enable),
     .raddr (read_address),
     .rdata (read_data),
-    .wen   (write_enable),
+    .wen   (grid_wen),
     .waddr (write_address),
     .wdata (write_data),
     .wmask (write_mask)

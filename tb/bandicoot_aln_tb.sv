@@ -351,6 +351,10 @@ task automatic set_case_registers;
     reg_write(ADDR_THRESHOLD, case_params[1]);
     reg_write(ADDR_GATE, case_params[2]);
     reg_write(ADDR_CTRL, {30'd0, case_params[3][0], 1'b1});
+
+    // The APB tasks return on an apb_pclk edge; the pixel source must start
+    // on a falling clk edge, or its first beat can be replaced unseen.
+    @(negedge clk);
 endtask
 
 task automatic check_reset_values;
@@ -745,6 +749,10 @@ task automatic after_main_reset(input logic first_write);
     expect_px_ready_low = 1'b0;
     expect_pose_valid_low = 1'b0;
     reg_write(ADDR_CTRL, {30'd0, case_params[3][0], 1'b1});
+
+    // The APB tasks return on an apb_pclk edge; the pixel source must start
+    // on a falling clk edge, or its first beat can be replaced unseen.
+    @(negedge clk);
 endtask
 
 task run_reset_main;
