@@ -32,7 +32,8 @@ $(SIM_DIR)/Vbandicoot_aln_tb: $(RTL) $(MODELS) $(BENCH) $(wildcard tb/*.vh)
 sim: $(SIM_DIR)/Vbandicoot_aln_tb
 	@pass=0; fail=0; for test in $(TESTS); do \
 	  if $(SIM_DIR)/Vbandicoot_aln_tb +test=$$test +period_ns=1 >$(SIM_DIR)/$$test.log 2>&1 && \
-	     tail -n 1 $(SIM_DIR)/$$test.log | grep -qx 'BENCH PASS'; then pass=$$((pass+1)); echo "PASS $$test"; \
+	     grep -qx 'BENCH PASS' $(SIM_DIR)/$$test.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$test.log; then \
+	    pass=$$((pass+1)); echo "PASS $$test $$(grep -h '^FIGURE' $(SIM_DIR)/$$test.log)"; \
 	  else fail=$$((fail+1)); echo "FAIL $$test: $$(grep -m1 'BENCH FAIL' $(SIM_DIR)/$$test.log)"; fi; done; \
 	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
 

@@ -326,7 +326,10 @@ unit                       function
 ``aln_sram_2p_128x64``     wrapper of ``fakeregfile_128x64``
 =========================  =====================================================
 
-``REFINE_LANES`` is a parameter of the top (2 to 4). Each refiner lane takes
+``REFINE_LANES`` is a parameter of the top (2 to 4), set to 2. The first
+synthesis at 4 lanes gave 78,911 cells and the refiner alone maps to about
+16,400 cells at 4 lanes and 10,300 at 2, so 2 lanes come nearest the planned
+size of about 50,000 cells (see the run records). Each refiner lane takes
 one correspondence a cycle. At fewer than four lanes the correspondence queue
 stalls pass 2 when more matches fall in the gate than the lanes take.
 

@@ -1,6 +1,6 @@
 // Care-area anchor locator of one swath tile, from pixel stream to pose record.
 module bandicoot_aln #(
-    parameter REFINE_LANES = 4
+    parameter REFINE_LANES = 2
 ) (
     input  wire         clk,
     input  wire         rst_n,
