@@ -446,6 +446,78 @@ task automatic run_plain_case(input string name);
     case_finish();
 endtask
 
+// MAIN RESET IN PASS 1
+localparam int CUT_COUNT = 6;
+localparam int CUT_FIRST_DELAY = 400;          // clk cycles after the last beat
+localparam int CUT_DELAY_STEP = 740;
+localparam real LONG_RESET_NS = 2000.0;        // well over the 60 ns minimum
+
+logic [31:0] alone_grid [0:1023];
+logic [31:0] cut_grid [0:1023];
+
+// Field 0 is sent alone to learn its counts, then again in accumulate mode
+// with a main reset at a different point of its pass 1 each time. The grid
+// is kept through a reset and a cut pass can only have added some of its own
+// votes, so each count lies between its value before the pass and that value
+// plus the field's own count.
+task automatic reset_in_pass_one;
+    logic [31:0] data;
+    logic [16:0] sum;
+    logic [15:0] low, high, got;
+    int mismatches, changed;
+
+    phase = "field 0 alone";
+    reg_write(ADDR_CTRL, 32'h1);
+    @(negedge clk);
+    send_field(0, 1'b1);
+    end_stream();
+    wait_records(RECORD_TIMEOUT);
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_status(32'h1, 32'h1, 2000, "STATUS.idle after field 0 alone");
+    for (int i = 0; i < 1024; i++) begin
+        reg_read(ADDR_GRID_WINDOW + 14'(4 * i), alone_grid[i]);
+        cut_grid[i] = alone_grid[i];
+    end
+
+    // The sweep takes 128 cycles and pass 1 at least 3,832 more.
+    for (int cut = 0; cut < CUT_COUNT; cut++) begin
+        phase = $sformatf("main reset %0d cycles after the last beat, accumulating",
+                          CUT_FIRST_DELAY + cut * CUT_DELAY_STEP);
+        reg_write(ADDR_CTRL, 32'h3);
+        @(negedge clk);
+        send_field(0, 1'b1);
+        end_stream();
+        repeat (CUT_FIRST_DELAY + cut * CUT_DELAY_STEP) @(negedge clk);
+        main_reset_pulse(LONG_RESET_NS);
+        repeat (5) @(negedge apb_pclk);
+        wait_status(32'h1, 32'h1, 20, "STATUS.idle after the main reset");
+
+        mismatches = 0;
+        changed = 0;
+        for (int i = 0; i < 1024; i++) begin
+            reg_read(ADDR_GRID_WINDOW + 14'(4 * i), data);
+            for (int h = 0; h < 2; h++) begin
+                low = cut_grid[i][16 * h +: 16];
+                sum = {1'b0, low} + {1'b0, alone_grid[i][16 * h +: 16]};
+                high = sum[16] ? 16'hFFFF : sum[15:0];
+                got = data[16 * h +: 16];
+                if (got != low) changed++;
+                if (got < low || got > high) begin
+                    mismatches++;
+                    if (mismatches <= 4)
+                        fail($sformatf("bank %0d word %0d slot %0d reads %0d after the cut pass, expected %0d to %0d",
+                                       i / 256, (i % 256) / 2, 2 * (i % 2) + h, got, low, high));
+                end
+            end
+            cut_grid[i] = data;
+        end
+        if (mismatches > 4)
+            fail($sformatf("%0d counts outside their bounds after the cut pass", mismatches));
+        if (changed == 0)
+            fail("no vote of the cut pass reached the grid before the main reset");
+    end
+endtask
+
 // Random gaps on px_valid and bursts of pose_ready back-pressure, from a
 // fixed seed that +seed=N may change.
 task automatic run_conflicts;
@@ -456,6 +528,7 @@ task automatic run_conflicts;
     gap_mode = 1'b0;
     case_finish();
     pose_policy = POSE_ALWAYS;
+    reset_in_pass_one();
 endtask
 
 task automatic run_degenerate;
