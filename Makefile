@@ -6,7 +6,7 @@ THREADS ?= 8
 BUILD := build
 CONFIG := signoff/bandicoot_aln.toml
 
-.PHONY: all cases model-test sim lint ci signoff early check-floorplan clean
+.PHONY: all cases model-test sim lint ci ci-function ci-flow signoff early check-floorplan clean
 
 all: place
 
@@ -40,12 +40,28 @@ sim: $(SIM_DIR)/Vbandicoot_aln_tb
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Itb/models --top-module bandicoot_aln $(RTL) $(MODELS)
 
+# PHYSICAL FLOW
+include flow/flow.mk
+
 # SIGN-OFF
-early: $(BUILD)/flow/3_place.odb
-	signoff run $(CONFIG) --early $<
+early: $(FLOW_DIR)/3_place.odb
+	signoff run $(CONFIG) --early $< -j $(THREADS) --out $(BUILD)/signoff_early
 
 signoff:
 	signoff run $(CONFIG)
+
+# CONTINUOUS INTEGRATION
+# The functional checks and the flow through placement run side by side.
+ci: model-test
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff_function
+
+ci-flow:
+	$(MAKE) --no-print-directory place FLOW_THREADS=8
+	$(MAKE) --no-print-directory early THREADS=8
+	$(MAKE) --no-print-directory check-floorplan
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/flow

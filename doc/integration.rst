@@ -32,7 +32,7 @@ Clocks
 port            function   shift      notes
 ==============  =========  =========  =====================================
 ``clk``         1.0 GHz    100 MHz    all of the block but the APB slave
-``apb_pclk``    100 MHz    100 MHz    APB slave and scan chain 15
+``apb_pclk``    100 MHz    100 MHz    APB slave and scan chain 25
 ==============  =========  =========  =====================================
 
 The two clocks are asynchronous, and no phase or ratio relation between them
@@ -78,8 +78,8 @@ holds ``rst_n`` and ``apb_presetn`` high during shift and capture. ``scan_en``
 also drives the test enable of the clock gates, which opens them during
 shift.
 
-There are 16 chains of fewer than 500 flops each. Chains 0 to 14 are clocked
-by ``clk`` and chain 15 by ``apb_pclk``, from ``scan_in[i]`` to
+There are 26 chains of fewer than 500 flops each. Chains 0 to 24 are clocked
+by ``clk`` and chain 25 by ``apb_pclk``, from ``scan_in[i]`` to
 ``scan_out[i]``. Both clocks run at 100 MHz in shift. The kit's scan flop has
 only an inverted output, so a chain can invert between stages. The polarity
 of each chain follows from the delivered netlist.

@@ -32,8 +32,8 @@ port                   dir  width  clock       function
 ``apb_pslverr``        out  1      ``pclk``    transfer error
 ``test_mode``          in   1      static      0 in function; 1 in scan
 ``scan_en``            in   1      ``clk``     scan shift enable
-``scan_in``            in   16     both        chain inputs; chain 15 on ``apb_pclk``
-``scan_out``           out  16     both        chain outputs
+``scan_in``            in   26     both        chain inputs; chain 25 on ``apb_pclk``
+``scan_out``           out  26     both        chain outputs
 =====================  ===  =====  ==========  ======================================
 
 Both streams use valid/ready. A source must hold ``px_valid`` and its data

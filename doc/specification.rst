@@ -463,9 +463,11 @@ refiner, the solver and each vote bank.
 
 Modes. ``func`` runs ``clk`` at 1.0 ns. ``shift`` runs both clocks at 10 ns
 with ``scan_en`` high and ``test_mode`` high. Full scan uses muxed-D scan
-flops: 15 chains on ``clk`` and 1 on ``apb_pclk``, each under 500 flops,
+flops: 25 chains on ``clk`` and 1 on ``apb_pclk``, each under 500 flops,
 stitched by location after global placement, with no chain ending on a
-synchronizer's first stage.
+synchronizer's first stage. The first synthesis has 11,699 flops on ``clk``,
+so 15 chains as first planned would hold 780 flops each; 25 chains hold at
+most 468.
 
 Floorplan
 ---------
@@ -590,7 +592,7 @@ west   ``px_valid``, ``px_sof``, ``px_data``,           67     centred on the we
 east   ``pose_valid``, ``pose_data``, ``pose_ready``    130    over the full height of the east
                                                                region
 south  ``apb_*`` (85), ``test_mode``, ``scan_en``,      119    only between the south macros,
-       ``scan_in``, ``scan_out`` (34)                          APB in channels D and C, scan and
+       ``scan_in``, ``scan_out`` (52)                          APB in channels D and C, scan and
                                                                test in channels A and B
 north  ``clk``, ``rst_n``                               2      centre of the north edge
 =====  ===============================================  =====  ==================================
@@ -688,7 +690,7 @@ ports                           dir   period (ps)  outside (ps)  uncertainty   i
 ``pose_valid``, ``pose_data``   out   1,000        450           30            520
 APB inputs and outputs          both  10,000       5,000         300           4,700
 ``scan_in``, ``scan_out``       both  10,000       5,000         30 (300 on    4,970
-(shift)                                                          chain 15)     (4,700)
+(shift)                                                          chain 25)     (4,700)
 all other ports                 both  period       half the      as the clock  the rest
                                                    period
 ==============================  ====  ===========  ============  ============  ===========

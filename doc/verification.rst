@@ -57,3 +57,55 @@ Runs
 The testbench takes ``+test=NAME`` and runs one test. Each test has a
 watchdog, prints ``BENCH PASS`` as its last line when every check held, and
 ``BENCH FAIL`` with the first mismatch otherwise.
+
+=================  ==========================================================
+run                what it checks
+=================  ==========================================================
+``workload``       seven fields of 256 kept keypoints back to back (contact
+                   array, 2 px grating, vertical and 64 px horizontal
+                   repeats with full buckets, shifted layout crops); every
+                   record, and ``FIGURE cycles_per_field``, at most 16,384
+``hotbin``         all four lanes into one bin (3,167 pair cycles with four
+                   votes in the hot bin, the longest run 1,167), records and
+                   the whole vote grid read back
+``conflicts``      hash-bank and vote-bank conflicts, random gaps on
+                   ``px_valid`` and random ``pose_ready``; then six main
+                   resets cutting pass 1 in accumulate mode, after each of
+                   which every count lies between its old value and the old
+                   value plus the field's own count
+``framing``        a field cut short by ``px_sof``, orphan beats,
+                   ``FRAMING_ERRORS``
+``overflow``       fields of up to 57,800 keypoints, overflow flags,
+                   ``DROPPED_KEYPOINTS``, cycles per field
+``saturate``       accumulate mode over a preloaded grid, counts saturating
+                   at 65,535, records and grid
+``degenerate``     blank, single-keypoint and single-point fields (no
+                   solution), each followed by an idle source
+``regs``           reset values, read and write, errors, windows refused
+                   while not idle, run cleared in mid-field
+``reset_main``     main reset in mid-traffic and with the clock gates closed,
+                   then a clean field and a first-cycle access
+``reset_apb``      APB reset in mid-traffic and in mid-access
+``reset_cross``    a main reset at every offset of a write and a read
+                   handshake, checked against the outcome rule; both resets
+                   together
+``stall``          ``pose_ready`` held low while fields arrive (solver
+                   interlock); no record lost or changed
+=================  ==========================================================
+
+The hot-bin run cannot hold four votes in one bin for 2,000 consecutive
+cycles. A bin is 16 x 16 pixels of ``mx - ox``, so all anchors of such a run
+must lie in one aligned 16 x 16 block of the image, which holds at most 121
+keypoints (2 x 2 squares at a 3 px pitch), or 1,936 pair cycles. The case
+therefore stacks a second cluster whose keys differ, which gives 3,167 cycles
+with all four votes in the hot bin, of which the longest unbroken run is
+1,167.
+
+Mutants that no port shows. The sign-off mutation check draws its mutants at
+random. Three survivors of the current draw change no output that the
+interface allows, and no test can catch them: the vote bank's read enable held
+high during window states (the read data is used only after reads that the
+design makes anyway), the queue head of a vote bank left out of the reset (it
+is cleared on the second edge of any reset of the specified length), and the
+pass 1 drain also waiting for an idle refiner (the refiner is always idle
+then).

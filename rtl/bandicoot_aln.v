@@ -28,12 +28,12 @@ module bandicoot_aln #(
     input  wire         test_mode,
     input  wire         scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [15:0]  scan_in,    // chains are stitched after placement
+    input  wire [25:0]  scan_in,    // chains are stitched after placement
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [15:0]  scan_out
+    output wire [25:0]  scan_out
 );
 
-assign scan_out = 16'd0;
+assign scan_out = 26'd0;
 
 // RESETS
 wire rst;

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
+synth = "build/flow/results/1_2_yosys.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 

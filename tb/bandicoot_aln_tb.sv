@@ -58,8 +58,8 @@ wire apb_pready;
 wire apb_pslverr;
 logic test_mode = 1'b0;
 logic scan_en = 1'b0;
-logic [15:0] scan_in = 16'd0;
-wire [15:0] scan_out;
+logic [25:0] scan_in = 26'd0;
+wire [25:0] scan_out;
 
 bandicoot_aln dut (
     .clk         (clk),

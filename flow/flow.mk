@@ -1,0 +1,88 @@
+SHELL := /bin/bash
+FLOW_DIR := build/flow
+FLOW_THREADS ?= 8
+export FLOW_HOME ?= /opt/orfs/flow
+OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
+.PHONY: synth floorplan place check-floorplan FORCE
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the checksum of its inputs changes, so a stage
+# reruns after an edit and not after a mere touch.
+$(FLOW_DIR)/stamps/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(STAMP_INPUTS_$*) >$@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# SYNTHESIS
+# The platform appends SDF* and ICG* to DONT_USE_CELLS, so the whole list goes on
+# the command line. DFFHQx4 is barred because it has no scan twin.
+ORFS_ARGS = DESIGN_CONFIG=flow/config.mk NUM_CORES=$(FLOW_THREADS) \
+  RESULTS_DIR=$(FLOW_DIR)/results LOG_DIR=$(FLOW_DIR)/logs \
+  REPORTS_DIR=$(FLOW_DIR)/reports OBJECTS_DIR=$(FLOW_DIR)/objects \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
+
+STAMP_INPUTS_synth = $(sort $(wildcard rtl/*.v)) flow/config.mk constraints/func.sdc
+
+$(FLOW_DIR)/results/1_synth.odb: $(FLOW_DIR)/stamps/synth.md5
+	TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS) clean_synth
+	TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS) synth
+
+synth: $(FLOW_DIR)/results/1_synth.odb
+
+# FLOORPLAN
+STAMP_INPUTS_2_1_floorplan = flow/floorplan.tcl flow/settings.tcl
+STAMP_INPUTS_2_2_macros = flow/macros.tcl flow/settings.tcl
+STAMP_INPUTS_2_3_taps = flow/taps.tcl flow/settings.tcl
+STAMP_INPUTS_2_4_pdn = flow/pdn.tcl flow/settings.tcl
+STAMP_INPUTS_2_5_scan_swap = flow/scan_swap.tcl flow/settings.tcl
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/results/1_synth.odb $(FLOW_DIR)/stamps/2_1_floorplan.md5
+	set -o pipefail; $(OPENROAD_RUN) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_1_floorplan.log
+
+$(FLOW_DIR)/2_2_macros.odb: $(FLOW_DIR)/2_1_floorplan.odb $(FLOW_DIR)/stamps/2_2_macros.md5
+	set -o pipefail; $(OPENROAD_RUN) flow/macros.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_2_macros.log
+
+$(FLOW_DIR)/2_3_taps.odb: $(FLOW_DIR)/2_2_macros.odb $(FLOW_DIR)/stamps/2_3_taps.md5
+	set -o pipefail; $(OPENROAD_RUN) flow/taps.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_3_taps.log
+
+$(FLOW_DIR)/2_4_pdn.odb: $(FLOW_DIR)/2_3_taps.odb $(FLOW_DIR)/stamps/2_4_pdn.md5
+	set -o pipefail; $(OPENROAD_RUN) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_4_pdn.log
+
+$(FLOW_DIR)/2_5_scan_swap.odb: $(FLOW_DIR)/2_4_pdn.odb $(FLOW_DIR)/stamps/2_5_scan_swap.md5
+	set -o pipefail; $(OPENROAD_RUN) flow/scan_swap.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_5_scan_swap.log
+
+floorplan: $(FLOW_DIR)/2_5_scan_swap.odb
+
+# PLACEMENT
+STAMP_INPUTS_3_1_global_place = flow/global_place.tcl flow/settings.tcl constraints/func.sdc
+STAMP_INPUTS_3_2_scan_stitch = flow/scan_stitch.tcl flow/netlist_trace.tcl flow/settings.tcl
+STAMP_INPUTS_3_3_repair = flow/repair.tcl flow/settings.tcl constraints/func.sdc
+STAMP_INPUTS_3_4_detail_place = flow/detail_place.tcl flow/settings.tcl constraints/func.sdc
+STAMP_INPUTS_image = flow/image.tcl
+
+$(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/2_5_scan_swap.odb $(FLOW_DIR)/stamps/3_1_global_place.md5
+	set -o pipefail; $(OPENROAD_RUN) flow/global_place.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_1_global_place.log
+
+$(FLOW_DIR)/3_2_scan_stitch.odb: $(FLOW_DIR)/3_1_global_place.odb $(FLOW_DIR)/stamps/3_2_scan_stitch.md5
+	set -o pipefail; $(OPENROAD_RUN) flow/scan_stitch.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_2_scan_stitch.log
+
+$(FLOW_DIR)/3_3_repair.odb: $(FLOW_DIR)/3_2_scan_stitch.odb $(FLOW_DIR)/stamps/3_3_repair.md5
+	set -o pipefail; $(OPENROAD_RUN) flow/repair.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_3_repair.log
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_3_repair.odb $(FLOW_DIR)/stamps/3_4_detail_place.md5
+	set -o pipefail; $(OPENROAD_RUN) flow/detail_place.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_4_detail_place.log
+
+# The picture is drawn offscreen, since no display is attached.
+$(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/stamps/image.md5
+	set -o pipefail; QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/image.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_place_image.log
+
+place: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.png
+
+# FLOORPLAN AND SCAN CHECK
+CHECK_DB ?= $(FLOW_DIR)/3_place.odb
+
+check-floorplan: $(CHECK_DB) $(FLOW_DIR)/2_1_floorplan.odb
+	CHECK_DB=$(CHECK_DB) openroad -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl

@@ -1,0 +1,90 @@
+# PATHS
+set flow_dir build/flow
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# LIBRARIES
+set liberty_files {}
+foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        lappend liberty_files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    }
+}
+foreach macro {fakeram7_256x32 fakeram_256x64 fakeregfile_128x64} {
+    lappend liberty_files $platform_dir/lib/NLDM/$macro.lib
+}
+# Scan flops stay usable so that repair can size them.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
+
+# FLOORPLAN
+set utilization 0.52
+set aspect_ratio 1.6
+set core_margin 2.16
+
+# PINS
+set pin_edges {
+    left   {px_*}
+    right  {pose_*}
+    bottom {apb_* test_mode scan_*}
+    top    {clk rst_n}
+}
+set top_pin_span 8.0
+
+proc constrain_pins {} {
+    global pin_edges top_pin_span
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {edge patterns} $pin_edges {
+        set names {}
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} continue
+            foreach pattern $patterns {
+                if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+            }
+        }
+        set region $edge:*
+        if {$edge eq "top"} {
+            set centre [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+            set region top:[expr {$centre - $top_pin_span / 2}]-[expr {$centre + $top_pin_span / 2}]
+        }
+        set_io_pin_constraint -pin_names $names -region $region
+    }
+}
+
+# MACROS
+# Columns west to east: master, instance path, place across the core width (a lone
+# column's west edge, a pair's channel centre) and facing. Each column holds a north
+# and a south row. A pair faces its shared channel with its pin edges, and a lone
+# column faces east towards its logic.
+set macro_columns {
+    {fakeram7_256x32    keypoint_list 0.10 east}
+    {fakeram_256x64     hash_table    0.36 pair}
+    {fakeregfile_128x64 vote_bank     0.68 pair}
+}
+set channel_width {fakeram_256x64 15.0 fakeregfile_128x64 20.0}
+set macro_halo 2.0
+
+# POWER
+set tap_distance 25
+
+# SCAN
+set main_chains 25
+set apb_chains 1
+set max_chain_length 500
+
+# PLACEMENT
+set place_density 0.62
+
+# ROUTING
+set signal_layers {M2 M7}  ;# lowest and highest
+set supply_pin_layers {M8 M9}
+
+# TIMING SETUP
+proc read_timing {} {
+    global liberty_files dont_use_cells platform_dir
+    source $platform_dir/liberty_suppressions.tcl
+    foreach lib $liberty_files { read_liberty $lib }
+    read_sdc constraints/func.sdc
+    source $platform_dir/setRC.tcl
+    set_dont_use $dont_use_cells
+}
