@@ -474,109 +474,69 @@ Floorplan
 
 The ten macros stand in two rows along the north and south core edges, and
 the logic fills the channels between them and the band across the middle.
-Data flows from west to east. Figures that rest on the estimated cell area
-are marked as estimates, and the outline is fixed at RTL freeze from the
-synthesized area.
+Data flows from west to east. The flow derives the outline from the
+synthesized netlist (``flow/floorplan.tcl``) and places the macros by query
+(``flow/macros.tcl``), so the figures below are those of the current
+synthesis and are fixed at RTL freeze.
 
 Outline
 ~~~~~~~
 
-We size the core for 52% starting utilization, counted as standard-cell and
-macro area over core area, at an aspect ratio of 1.6:1. Core sizes are whole
-sites (0.054 um) and rows (0.27 um). The die adds 1.08 um (four rows) on each
-side for the pin shapes.
+The core is sized for 52% starting utilization, counted as standard-cell and
+macro area over core area, at an aspect ratio of 1.6:1. The core height is a
+whole number of eight-row steps (2.16 um, a multiple of the M4 pitch), so
+that macros flush with the north edge keep their pins on track. The die adds
+2.16 um on each side for the pin shapes.
 
 =========================  ===========  ========================================
 item                       area (um2)   basis
 =========================  ===========  ========================================
-standard cells             5,000        estimate
+standard cells             9,172        synthesis at 2 refiner lanes, before scan
 macros                     4,635        two 256x32, four 256x64, four 128x64
-core at 52% and 1.6:1      18,529       172.2 x 107.6 um (estimate)
-core                       18,662       172.8 x 108.0 um, 3,200 sites x 400 rows
-die                        19,274       174.96 x 110.16 um
+core                       26,559       204.93 x 129.60 um (1.58:1), 52.0%
+die                        28,023       209.25 x 133.92 um
 =========================  ===========  ========================================
-
-The starting utilization on the chosen core is 51.6% (estimate).
 
 Macros
 ~~~~~~
 
 The macros' signal pins all lie on one side edge (the west edge in R0), on
-M4. Each macro is placed flush with the north or south core edge, and its
-pin edge faces the channel that holds its logic. The hash and vote banks
-stand in pairs whose pin edges face one shared channel. The keypoint lists
-face east into the channel of the list and pair-former logic. North macros
-are mirrored about the x axis against their south partners, so that pin
-order is symmetric about the middle of the core.
+M4. Each macro is flush with the north or south core edge, so that no short
+row is left beside it without taps. The hash and vote banks stand in pairs
+whose pin edges face one shared channel, and the keypoint lists face east
+into the channel of the list drain and the pair former. The columns are
+placed at fixed fractions of the core width (0.10, 0.36 and 0.68 for the
+lists, the hash pair's channel and the vote pair's channel).
 
-Coordinates are the lower-left corner of the placed macro in die
-coordinates. The core starts at (1.08, 1.08).
+Coordinates are the lower-left corner in die coordinates, from the placed
+database of the run in the run records.
 
-=====  ======================  ==========================  =======  ===============  =========
-macro  master                  unit                        orient   lower left (um)  pins face
-=====  ======================  ==========================  =======  ===============  =========
-KL0    ``fakeram7_256x32``     ``aln_keypoint_list``, 0    R180     19.44, 67.08     east
-KL1    ``fakeram7_256x32``     ``aln_keypoint_list``, 1    MY       19.44, 1.08      east
-HT0    ``fakeram_256x64``      ``aln_hash_table``, bank 0  R180     46.17, 67.08     east
-HT2    ``fakeram_256x64``      ``aln_hash_table``, bank 2  MY       46.17, 1.08      east
-HT1    ``fakeram_256x64``      ``aln_hash_table``, bank 1  MX       81.27, 67.08     west
-HT3    ``fakeram_256x64``      ``aln_hash_table``, bank 3  R0       81.27, 1.08      west
-VB0    ``fakeregfile_128x64``  ``aln_vote_bank``, 0        R180     116.37, 75.48    east
-VB2    ``fakeregfile_128x64``  ``aln_vote_bank``, 2        MY       116.37, 1.08     east
-VB1    ``fakeregfile_128x64``  ``aln_vote_bank``, 1        MX       143.10, 75.48    west
-VB3    ``fakeregfile_128x64``  ``aln_vote_bank``, 3        R0       143.10, 1.08     west
-=====  ======================  ==========================  =======  ===============  =========
+=====  ======================  ===============  ======  ===============  =========
+macro  master                  instance         orient  lower left (um)  pins face
+=====  ======================  ===============  ======  ===============  =========
+KL0    ``fakeram7_256x32``     list 0           MY      22.68, 89.76     east
+KL1    ``fakeram7_256x32``     list 1           MY      22.68, 2.16      east
+HT0    ``fakeram_256x64``      hash bank 0      MY      51.68, 89.76     east
+HT2    ``fakeram_256x64``      hash bank 2      MY      51.68, 2.16      east
+HT1    ``fakeram_256x64``      hash bank 1      R0      83.43, 89.76     west
+HT3    ``fakeram_256x64``      hash bank 3      R0      83.43, 2.16      west
+VB0    ``fakeregfile_128x64``  vote bank 0      MY      123.17, 98.16    east
+VB2    ``fakeregfile_128x64``  vote bank 2      MY      123.17, 2.16     east
+VB1    ``fakeregfile_128x64``  vote bank 1      R0      151.52, 98.16    west
+VB3    ``fakeregfile_128x64``  vote bank 3      R0      151.52, 2.16     west
+=====  ======================  ===============  ======  ===============  =========
 
-Halos, channels and rows
-~~~~~~~~~~~~~~~~~~~~~~~~
+Halos and channels
+~~~~~~~~~~~~~~~~~~
 
-Each macro has a placement halo of 2.16 um (40 sites) on every side that is
-not on the core edge. This covers the 2 um keep-out of the macro power grid,
-inside which the followpins are cut.
-
-Rows shorter than 14 um beside a macro get no tap cells. For that reason the
-macros are flush with the core edges, which leaves no row slivers above or
-below them, and each channel between two macros is at least 14 um of rows
-plus two halos (18.32 um). With macro origins on the site grid, the channels
-are 18.36 to 18.38 um wide.
-
-====================  ====================  =========  ===================================
-region                core x (um)           width      contents
-====================  ====================  =========  ===================================
-west                  0 to 18.36            18.36      ``aln_pixel_in``,
-                                                       ``aln_keypoint_extract``
-channel A             26.72 to 45.09        18.37      list drain and read,
-                                                       ``aln_pair_former``
-channel B             61.81 to 80.19        18.38      ``aln_hash_table``
-channel D             96.91 to 115.29       18.38      ``aln_vote_lane`` (x4)
-channel C             123.65 to 142.02      18.37      ``aln_vote_crossbar``,
-                                                       ``aln_vote_bank`` logic (x4)
-east                  150.38 to 172.80      22.42      ``aln_refiner``, ``aln_solver``,
-                                                       ``aln_pose_out``
-====================  ====================  =========  ===================================
-
-The macro rows are nearly full. Their macros (58.52 um) and six regions of
-the minimum width need 168.68 um of the 172.8 um core, and the spare width
-goes to the east region, where the refiner and the solver sit. The core can
-therefore not be made narrower than 168.7 um, whatever area synthesis gives.
-
-The middle band is 24.0 um high beside the lists and hash banks and 40.8 um
-beside the vote banks (19.7 and 36.5 um of rows inside the halos). It holds
-the pair-former window, the lanes and the refiner lanes that do not fit in
-their channels. The crossbar sits in channel C at the height of the band, at
-equal distance from the four vote banks, and each bank's read-modify-write
-logic sits at the pin edge of its macro, where the bypass loop closes.
-``aln_apb_bridge``, ``aln_regs`` and ``aln_field_ctrl`` sit at the south in
-channels D and C, next to their pins.
-
-The macro inputs need hold buffers at every corner, and we keep room for
-about five on each input (estimate). The largest share falls in channel C,
-where the four vote banks have 584 inputs and the buffers take about
-210 um2, or 11% of the channel.
-
-Rows and taps. The core has 400 rows of 0.27 um. Tap cells
-(``TAPCELL_ASAP7_75t_L``) are placed every 25 um along each row, with end
-caps at the row ends and at the halos.
+Each macro has a placement halo of 2 um. The hash pair's channel is 15.0 um
+wide and the vote pair's 20.0 um. The vote channel is wider because it holds
+the read-modify-write of two banks, whose bypass loop must close beside the
+macro, and about five hold buffers on each of the 2x201 macro inputs. The
+middle band between the rows is 45.6 um high beside the lists and hash banks
+and 62.4 um beside the vote banks. It holds the pair-former window, the
+lanes, the crossbar and, east of the vote banks, the refiner and the solver.
+The APB bridge and registers sit near their south pins.
 
 Pins
 ~~~~
@@ -591,15 +551,13 @@ west   ``px_valid``, ``px_sof``, ``px_data``,           67     centred on the we
        ``px_ready``
 east   ``pose_valid``, ``pose_data``, ``pose_ready``    130    over the full height of the east
                                                                region
-south  ``apb_*`` (85), ``test_mode``, ``scan_en``,      119    only between the south macros,
-       ``scan_in``, ``scan_out`` (52)                          APB in channels D and C, scan and
-                                                               test in channels A and B
-north  ``clk``, ``rst_n``                               2      centre of the north edge
+south  ``apb_*`` (85), ``test_mode``, ``scan_en``,      139    spread over the south edge
+       ``scan_in``, ``scan_out`` (52)                          between the macros
+north  ``clk``, ``rst_n``                               2      within 4 um of the north centre
 =====  ===============================================  =====  ==================================
 
-The north centre (core x 86.4 um) lies over HT1. The clock and reset nets
-therefore cross the macro above M4 to the middle band, where the clock root
-buffer is placed at the centre of the register area.
+The north centre (die x 104.6 um) lies in the gap between HT1 and VB0, so
+the clock and reset enter the middle band without crossing a macro.
 
 Power grid
 ----------
@@ -615,8 +573,8 @@ M2     along rows  followpins                             0.018       0.54
 M5     vertical    straps, also over the macros           0.12        5.4
 M6     horizontal  straps                                 0.288       5.4
 M7     vertical    connections from M6 to M8              0.544       10.8
-M8     horizontal  straps, block pins                     1.6         10.8
-M9     vertical    straps, block pins                     1.6         10.8
+M8     horizontal  straps, block pins                     1.6         21.6
+M9     vertical    straps, block pins                     1.6         21.6
 =====  ==========  =====================================  ==========  ================
 
 The pitch is that of one net, and the ``VDD`` and ``VSS`` straps of a layer

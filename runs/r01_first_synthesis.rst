@@ -1,18 +1,12 @@
 First synthesis and the refiner lane count
-==========================================
-
-Synthesis through the project's ORFS configuration (``make synth``), at the
-SS corner with LVT, RVT and SLVT cells, an empty adder map and ``-noabc``,
-with all ten macros and every unit at full size.
-
-=====================  ==============  ==============
-figure                 4 refiner lanes  2 refiner lanes
-=====================  ==============  ==============
-cells (all)            78,911          72,028
-logic cells            not counted     58,648
-standard-cell area     10,032 um2      9,171.5 um2
-macro area             4,634.8 um2     4,634.8 um2
-=====================  ==============  ==============
+==================  ===============  ===============
+figure              4 refiner lanes  2 refiner lanes
+==================  ===============  ===============
+cells (all)         78,911           72,028
+logic cells         not counted      58,648
+standard-cell area  10,032 um2       9,171.5 um2
+macro area          4,634.8 um2      4,634.8 um2
+==================  ===============  ===============
 
 Logic cells leave out buffers, inverters and ties, and include 11,786 flops
 and 12 clock gates. Synthesized alone, the refiner maps to about 16,400 cells

@@ -1,5 +1,5 @@
 Function sign-off on the RTL
-===========================
+============================
 
 ``signoff run signoff/bandicoot_aln.toml --only lock,design,bench,coverage,mutants``
 on commit 9eaf3de (4 refiner lanes), 7 minutes 21 seconds with 6 cores::
