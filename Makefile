@@ -6,7 +6,7 @@ THREADS ?= 8
 BUILD := build
 CONFIG := signoff/bandicoot_aln.toml
 
-.PHONY: all cases model-test sim lint ci ci-function ci-flow signoff early check-floorplan clean
+.PHONY: all cases model-test sim xsim lint ci ci-function ci-flow signoff early check-floorplan clean
 
 all: place
 
@@ -37,6 +37,15 @@ sim: $(SIM_DIR)/Vbandicoot_aln_tb
 	  else fail=$$((fail+1)); echo "FAIL $$test: $$(grep -m1 'BENCH FAIL' $(SIM_DIR)/$$test.log)"; fi; done; \
 	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
 
+# Icarus keeps unknowns, so this run shows any control output left unknown
+# after reset, which the two-state Verilator runs cannot.
+xsim: $(RTL) $(MODELS) $(BENCH)
+	mkdir -p $(SIM_DIR)
+	iverilog -g2012 -o $(SIM_DIR)/bandicoot_aln_tb.vvp -Itb -Itb/models -s bandicoot_aln_tb $(BENCH) $(RTL) $(MODELS)
+	vvp -n $(SIM_DIR)/bandicoot_aln_tb.vvp +test=regs +period_ns=1 >$(SIM_DIR)/xsim_regs.log 2>&1; \
+	grep -qx 'BENCH PASS' $(SIM_DIR)/xsim_regs.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/xsim_regs.log && \
+	  echo "1 passed, 0 failed" || { grep -m1 'BENCH FAIL' $(SIM_DIR)/xsim_regs.log; echo "0 passed, 1 failed"; exit 1; }
+
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Itb/models --top-module bandicoot_aln $(RTL) $(MODELS)
 
@@ -52,7 +61,7 @@ signoff:
 
 # CONTINUOUS INTEGRATION
 # The functional checks and the flow through placement run side by side.
-ci: model-test
+ci: model-test xsim
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 
 ci-function:

@@ -134,7 +134,8 @@ available.
 Hand-off views
 --------------
 
-The views are built from the routed block.
+The views are built from the routed block. The flow reaches placement today,
+so none of them is built yet; the table gives what each will hold.
 
 ==========  ====================  ==============================================
 view        corner or mode        notes
@@ -182,3 +183,11 @@ the pose output. We change ``THRESHOLD`` and ``GATE`` only while
 
 Open items
 ----------
+
+- The block is placed, not routed. Clock tree, hold repair at FF, routing,
+  GDS and the hand-off views are not built, and no whole sign-off run has
+  been made.
+- Port timing, clock insertion delay and the IR-drop figures in the
+  specification are estimates until the routed runs measure them.
+- ``STATUS.idle`` rises only after its terms have held for 16 cycles, which
+  covers the end-of-field marker travelling from the extractor into a list.

@@ -109,3 +109,10 @@ design makes anyway), the queue head of a vote bank left out of the reset (it
 is cleared on the second edge of any reset of the specified length), and the
 pass 1 drain also waiting for an idle refiner (the refiner is always idle
 then).
+
+Four-state run. ``make xsim`` runs ``regs`` in Icarus, which keeps unknown
+values where Verilator picks 0 or 1, so that the bench's check that
+``px_ready``, ``pose_valid``, ``apb_pready`` and ``apb_pslverr`` are never
+unknown after reset means something. With the reset of ``apb_pslverr``
+removed from a scratch copy of the bridge it failed with ``unknown on
+apb_pready (0) or apb_pslverr (x) at 160.4 ns``.

@@ -35,6 +35,7 @@ own timing.
 | scan | full scan, chains under 500 | 26 chains, at most 468 flops | `make check-floorplan`, r04 |
 | static IR drop | 3% per rail | estimate only (specification, Power grid) | |
 | function | bench, coverage, mutants | pass | `signoff --only`, r03 |
+| no unknown control output after reset | none | none in the four-state run | `make xsim` |
 
 Figures name the run record in `runs/` that made them. Commit and date are in
 that record.
@@ -60,7 +61,8 @@ The test command, run by CI on a clean checkout:
 
     make ci
 
-It runs the model's self-test, `signoff run signoff/bandicoot_aln.toml --only
+It runs the model's self-test, a four-state Icarus run of the bench
+(`make xsim`), `signoff run signoff/bandicoot_aln.toml --only
 lock,design,bench,coverage,mutants`, and beside it the flow through placement
 (`make place`), `signoff run --early` on the placed database and
 `scripts/check_floorplan.tcl`. It takes about 25 minutes on 15 cores.
