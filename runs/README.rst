@@ -12,6 +12,7 @@ r01     d947757  synthesis           ,         ,    ,     ,         ,    13,807 
 r02     9eaf3de  RTL simulation      ,         ,    ,     ,         ,    ,
 r03     9eaf3de  function sign-off   ,         ,    ,     ,         ,    ,
 r04     f4896d5  detailed placement  +88.9     0    ,     0.10      ,    14,662 cells
+r05     8668f54  detailed placement  +88.9     0    ,     0.10      ,    14,662 cells
 ======  =======  ==================  ========  ===  ====  ========  ===  ================
 
 A comma marks a figure that the stage does not give.

@@ -25,7 +25,7 @@ own timing.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, SS, func | 1.0 ns | placed WNS +88.9 ps, TNS 0 (ideal clocks, OCV and uncertainty in) | `make place`, r04 |
+| main clock, SS, func | 1.0 ns | placed WNS +88.9 ps, TNS 0 (ideal clocks, OCV and uncertainty in) | `make place`, r04 and r05 |
 | hold at FF | met | not run (no clock tree) | |
 | throughput | 16,384 cycles per field | 16,384 (`FIGURE cycles_per_field`) | bench `workload`, r03 |
 | vote loop | one cycle, no exception | no exception in the SDC; not yet timed with a tree | r04 |
@@ -65,7 +65,8 @@ It runs the model's self-test, a four-state Icarus run of the bench
 (`make xsim`), `signoff run signoff/bandicoot_aln.toml --only
 lock,design,bench,coverage,mutants`, and beside it the flow through placement
 (`make place`), `signoff run --early` on the placed database and
-`scripts/check_floorplan.tcl`. It takes about 25 minutes on 15 cores.
+`scripts/check_floorplan.tcl`. A clean clone took 24 minutes on 15 cores
+(run record r05).
 
 Other targets: `make cases` (regenerate `tests/cases`), `make sim` (the twelve
 bench runs in Verilator), `make synth`, `make floorplan`, `make place`,
