@@ -4,7 +4,7 @@ FLOW_THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place check-floorplan FORCE
+.PHONY: synth floorplan place check-floorplan cts FORCE
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the checksum of its inputs changes, so a stage
@@ -86,3 +86,12 @@ CHECK_DB ?= $(FLOW_DIR)/3_place.odb
 
 check-floorplan: $(CHECK_DB) $(FLOW_DIR)/2_1_floorplan.odb
 	CHECK_DB=$(CHECK_DB) openroad -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
+
+# CLOCK TREE
+STAMP_INPUTS_4_1_clock_tree = flow/clock_tree.tcl flow/settings.tcl constraints/func.sdc
+
+$(FLOW_DIR)/4_1_clock_tree.odb: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/stamps/4_1_clock_tree.md5
+	$(OPENROAD_RUN) flow/clock_tree.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_1_clock_tree.log
+
+cts: $(FLOW_DIR)/4_1_clock_tree.odb
+	$(OPENROAD_RUN) flow/clock_tree_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_1_clock_tree_report.log

@@ -4,15 +4,16 @@ Run records
 Each row is a run that decided something. Slack is at SS in ``func``; hold
 is at FF. Records are the files beside this one.
 
-======  =======  ==================  ========  ===  ====  ========  ===  ================
-record  commit   stage reached       WNS (ps)  TNS  hold  overflow  DRC  area (um2)
-======  =======  ==================  ========  ===  ====  ========  ===  ================
-r01     8c5e224  synthesis           ,         ,    ,     ,         ,    14,667 (4 lanes)
-r01     d947757  synthesis           ,         ,    ,     ,         ,    13,807 (2 lanes)
-r02     9eaf3de  RTL simulation      ,         ,    ,     ,         ,    ,
-r03     9eaf3de  function sign-off   ,         ,    ,     ,         ,    ,
-r04     f4896d5  detailed placement  +88.9     0    ,     0.10      ,    14,662 cells
-r05     8668f54  detailed placement  +88.9     0    ,     0.10      ,    14,662 cells
-======  =======  ==================  ========  ===  ====  ========  ===  ================
+======  =======  ==================  ========  ========  ==========  ========  ===  ================
+record  commit   stage reached       WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)
+======  =======  ==================  ========  ========  ==========  ========  ===  ================
+r01     8c5e224  synthesis           ,         ,         ,           ,         ,    14,667 (4 lanes)
+r01     d947757  synthesis           ,         ,         ,           ,         ,    13,807 (2 lanes)
+r02     9eaf3de  RTL simulation      ,         ,         ,           ,         ,    ,
+r03     9eaf3de  function sign-off   ,         ,         ,           ,         ,    ,
+r04     f4896d5  detailed placement  +88.9     0         ,           0.10      ,    14,662 cells
+r05     8668f54  detailed placement  +88.9     0         ,           0.10      ,    14,662 cells
+r06     pending  clock tree          -67.9     -4,181    -96.4 (SS)  ,         ,    ,
+======  =======  ==================  ========  ========  ==========  ========  ===  ================
 
 A comma marks a figure that the stage does not give.

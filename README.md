@@ -16,8 +16,9 @@ The picture is the placed database of `make place` (drawn by
 banks and vote banks in pairs along the north and south edges, pixel pins
 west, pose pins east, APB and scan south.
 
-**Status: not signed off.** The design is placed, not routed. No clock tree,
-routing, GDS or whole `signoff` run exists yet, so every layout, timing,
+**Status: not signed off.** The design is placed, not routed. A first,
+unrepaired clock tree misses setup by 68 ps and hold by 96 ps at SS (run
+record r06). No routing, GDS or whole `signoff` run exists yet, so every layout, timing,
 power and deck check is open. The block is flat, so its flat timing is its
 own timing.
 
@@ -26,7 +27,7 @@ own timing.
 | target | limit | measured | run |
 |---|---|---|---|
 | main clock, SS, func | 1.0 ns | placed WNS +88.9 ps, TNS 0 (ideal clocks, OCV and uncertainty in) | `make place`, r04 and r05 |
-| hold at FF | met | not run (no clock tree) | |
+| hold at FF | met | not run; -96.4 ps at SS after an unrepaired tree | `make cts`, r06 |
 | throughput | 16,384 cycles per field | 16,384 (`FIGURE cycles_per_field`) | bench `workload`, r03 |
 | vote loop | one cycle, no exception | no exception in the SDC; not yet timed with a tree | r04 |
 | outline | about 1.6:1, 52% | 204.93 x 129.60 um core (1.58:1), 52.0% | `make floorplan`, r04 |
@@ -78,7 +79,7 @@ Verilator, Icarus Verilog, Python 3 with NumPy.
 
 ## Open items
 
-- Clock tree, hold repair at FF, routing, fill, GDS, the ECO stage and the
+- Macro clock pins on the register tree, post-tree repair, hold at FF, routing, fill, GDS, the ECO stage and the
   hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, SDC) are not
   built yet.
 - No whole `signoff` run has been made; `signoff/pending` does not exist yet
