@@ -13,7 +13,7 @@ r02     9eaf3de  RTL simulation      ,         ,         ,           ,         ,
 r03     9eaf3de  function sign-off   ,         ,         ,           ,         ,    ,
 r04     f4896d5  detailed placement  +88.9     0         ,           0.10      ,    14,662 cells
 r05     8668f54  detailed placement  +88.9     0         ,           0.10      ,    14,662 cells
-r06     pending  clock tree          -67.9     -4,181    -96.4 (SS)  ,         ,    ,
+r06     ed8e7b2  clock tree          -67.9     -4,181    -96.4 (SS)  ,         ,    ,
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 
 A comma marks a figure that the stage does not give.
