@@ -140,5 +140,6 @@ Faults and fixes
      - moderate
      - 25 chains on ``clk`` and one on ``apb_pclk`` (``scan_in`` and
        ``scan_out`` are 26 bits wide).
-     - floorplan and scan check on the placed database
-     - see the run records
+     - floorplan and scan check on the placed database (26 chains, at most
+       468 flops)
+     - passes
