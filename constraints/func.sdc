@@ -79,8 +79,9 @@ set_input_delay {*}$main -min 0 [get_ports rst_n]
 set_input_delay {*}$apb -max 5000 [get_ports apb_presetn]
 set_input_delay {*}$apb -min 0 [get_ports apb_presetn]
 # rst_n is asynchronous and only the first stage of its synchronizer samples it, so
-# its path is bounded to one main clock period instead of being timed to an edge.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# its path is bounded instead of being timed to an edge. The bound is one main
+# clock period beyond the external delay, which counts from the mean clock arrival.
+set_max_delay 1500 -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous pin has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
 # apb_presetn likewise reaches only the first stage of its synchronizer, and is

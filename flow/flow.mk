@@ -4,7 +4,7 @@ FLOW_THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place check-floorplan cts FORCE
+.PHONY: synth floorplan place check-floorplan cts route final FORCE
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the checksum of its inputs changes, so a stage
@@ -89,9 +89,46 @@ check-floorplan: $(CHECK_DB) $(FLOW_DIR)/2_1_floorplan.odb
 
 # CLOCK TREE
 STAMP_INPUTS_4_1_clock_tree = flow/clock_tree.tcl flow/settings.tcl constraints/func.sdc
+STAMP_INPUTS_4_2_cts_repair = flow/cts_repair.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc
 
 $(FLOW_DIR)/4_1_clock_tree.odb: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/stamps/4_1_clock_tree.md5
-	$(OPENROAD_RUN) flow/clock_tree.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_1_clock_tree.log
+	set -o pipefail; $(OPENROAD_RUN) flow/clock_tree.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_1_clock_tree.log
 
-cts: $(FLOW_DIR)/4_1_clock_tree.odb
-	$(OPENROAD_RUN) flow/clock_tree_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_1_clock_tree_report.log
+$(FLOW_DIR)/4_2_cts_repair.odb: $(FLOW_DIR)/4_1_clock_tree.odb $(FLOW_DIR)/stamps/4_2_cts_repair.md5
+	set -o pipefail; $(OPENROAD_RUN) flow/cts_repair.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_2_cts_repair.log
+
+cts: $(FLOW_DIR)/4_2_cts_repair.odb
+
+# ROUTING
+STAMP_INPUTS_5_1_global_route = flow/global_route.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc
+STAMP_INPUTS_5_2_detail_route = flow/detail_route.tcl flow/settings.tcl
+STAMP_INPUTS_5_3_eco = flow/extract.tcl flow/eco.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc
+
+$(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_2_cts_repair.odb $(FLOW_DIR)/stamps/5_1_global_route.md5
+	set -o pipefail; $(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_1_global_route.log
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/stamps/5_2_detail_route.md5
+	set -o pipefail; $(OPENROAD_RUN) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_2_detail_route.log
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/5_3_eco.md5
+	set -o pipefail; $(OPENROAD_RUN) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_extract.log
+	set -o pipefail; $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log
+
+route: $(FLOW_DIR)/5_3_eco.odb
+
+# FILL AND GDS
+# The GDS is streamed by the platform's own KLayout step, which wants the DEF in
+# its results folder.
+STAMP_INPUTS_final = flow/fill.tcl flow/settings.tcl
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/stamps/final.md5
+	set -o pipefail; $(OPENROAD_RUN) flow/fill.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_1_fill.log
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
+	TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS) do-gds
+	cp $(FLOW_DIR)/results/6_final.gds $@
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stamps/image.md5
+	set -o pipefail; IMAGE_DB=$< IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/image.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_image.log
+
+final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png

@@ -49,6 +49,21 @@ from = ["rst_n", "apb_presetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that scan controls the resets"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_bridge.req", "regs.ack", "main_reset_sync.pin_sync", "apb_reset_sync.pin_sync"]
+reason = "APB handshake request and acknowledge, and each domain's reset status, each through a two-flop aln_sync in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb_bridge.req_write", "apb_bridge.req_addr", "apb_bridge.req_wdata"]
+reason = "held by the bridge while the request is high, and loaded on the main side only when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.ack_rdata", "regs.ack_error"]
+reason = "held by the main side while the acknowledge is high, and loaded by the bridge only when the synchronized acknowledge is seen"
+
 [power]
 mode = "func"
 workload = "test=workload"
