@@ -68,6 +68,7 @@ dict for {index chain} $chains {
 # STITCHING
 # SDFH has only QN, so the shift data inverts at every stage.
 set report [open $flow_dir/reports/scan_chains.txt w]
+set tied_nets {}
 dict for {index chain} [lsort -stride 2 -integer -index 0 $chains] {
     lassign $chain domain names
     set net [[$block findBTerm scan_in\[$index\]] getNet]
@@ -86,6 +87,7 @@ dict for {index chain} [lsort -stride 2 -integer -index 0 $chains] {
         puts $report "$index $domain $name"
     }
     set port [$block findBTerm scan_out\[$index\]]
+    lappend tied_nets [$port getNet]
     $port disconnect
     $port connect $net
     puts [format "chain %2d on %-8s %4d flops" $index $domain [llength $names]]
@@ -95,16 +97,41 @@ dict for {index chain} [lsort -stride 2 -integer -index 0 $chains] {
 }
 close $report
 
-# The scan outputs were tied low in the netlist, and a tie cell left without loads goes.
+# DEAD TIES
+# The scan outputs were tied low in the netlist, through a buffer each. The nets
+# that the ports left, and the buffers and ties that drove only them, go, or the
+# written netlist would give each port a second driver under its old name.
+proc remove_dead {net} {
+    if {$net eq "NULL"} return
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+    }
+    if {[llength [$net getBTerms]] > 0} return
+    set driver [$net getFirstOutput]
+    odb::dbNet_destroy $net
+    if {$driver eq "NULL"} return
+    set inst [$driver getInst]
+    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} return
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { lappend inputs [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs { remove_dead $input }
+}
+foreach net $tied_nets { remove_dead $net }
+
+# The scan inputs were tied too, and a tie cell left without loads goes.
 foreach inst [$block getInsts] {
     if {![string match TIE* [[$inst getMaster] getName]]} continue
     foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} break
     }
     set net [$output getNet]
-    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+    if {$net eq "NULL"} {
         odb::dbInst_destroy $inst
-        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    } else {
+        remove_dead $net
     }
 }
 

@@ -29,6 +29,12 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers and window words are 32 bits wide at word addresses, so the two low address bits are not decoded (interface, Registers)"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -45,7 +51,7 @@ reason = "asynchronous reset pins, each taken through its domain's reset synchro
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "apb_presetn"]
+from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that scan controls the resets"
 
