@@ -52,6 +52,10 @@ lint:
 # PHYSICAL FLOW
 include flow/flow.mk
 
+# OWN CHECKS ON A DATABASE
+include scripts/metrics.mk
+include tb/scan/scan.mk
+
 # SIGN-OFF
 early: $(FLOW_DIR)/3_place.odb
 	signoff run $(CONFIG) --early $< -j $(THREADS) --out $(BUILD)/signoff_early
