@@ -461,6 +461,26 @@ the occupancy of the stages behind it, so that a unit always drains after its
 input stops. Gates sit on the extractor, the pair former and lanes, the
 refiner, the solver and each vote bank.
 
+Clock trees. The tree builder drives each clock from its port with BUFx4 to
+BUFx12 buffers, its wires estimated on M5. It would give the ten macros a tree
+of their own, clocked well ahead of the registers, so their clock pins leave
+``clk`` before the tree is built. Each macro then gets a BUFx4 beside its clock
+pins, fed from the net that drives the nearest leaf buffer of the free-running
+registers, which puts the macro one buffer below the same level as its
+neighbours. The targets for the built tree are:
+
+======================================  =================================
+figure                                  target
+======================================  =================================
+``clk`` insertion delay at SS           at most 500 ps, registers and macros
+port registers against the mean arrival within 30 ps, at SS and at FF
+``apb_pclk`` insertion delay            no target (10 ns period)
+======================================  =================================
+
+The port budgets count from the mean arrival at the registers (section Port
+timing budgets), so the spread of the port registers is what the tree takes
+from them.
+
 Modes. ``func`` runs ``clk`` at 1.0 ns. ``shift`` runs both clocks at 10 ns
 with ``scan_en`` high and ``test_mode`` high. Full scan uses muxed-D scan
 flops: 25 chains on ``clk`` and 1 on ``apb_pclk``, each under 500 flops,

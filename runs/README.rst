@@ -14,6 +14,7 @@ r03     9eaf3de  function sign-off   ,         ,         ,           ,         ,
 r04     f4896d5  detailed placement  +88.9     0         ,           0.10      ,    14,662 cells
 r05     8668f54  detailed placement  +88.9     0         ,           0.10      ,    14,662 cells
 r06     ed8e7b2  clock tree          -67.9     -4,181    -96.4 (SS)  ,         ,    ,
+r07     5dc30cf  global route        -1.7      -2.6      +6.9        0         ,    15,725 cells
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 
 A comma marks a figure that the stage does not give.
