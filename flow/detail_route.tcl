@@ -4,10 +4,9 @@ read_db $flow_dir/5_1_global_route.odb
 read_timing
 
 # DETAILED ROUTE
+set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
 set route_args [list -output_drc $flow_dir/reports/route_drc.rpt \
-    -output_maze $flow_dir/reports/maze.log -drc_report_iter_step 5 \
-    -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers 1] -verbose 1]
+    -output_maze $flow_dir/reports/maze.log -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS

@@ -28,9 +28,8 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     detailed_placement
     global_route -end_incremental
-    detailed_route -bottom_routing_layer [lindex $signal_layers 0] \
-        -top_routing_layer [lindex $signal_layers 1] \
-        -output_drc $flow_dir/reports/eco_drc.rpt -verbose 1
+    set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
+    detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -verbose 1
 } else {
     puts "eco: setup $setup_slack ps, hold $hold_slack ps, nothing to repair"
 }
