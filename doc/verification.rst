@@ -116,3 +116,38 @@ values where Verilator picks 0 or 1, so that the bench's check that
 unknown after reset means something. With the reset of ``apb_pslverr``
 removed from a scratch copy of the bridge it failed with ``unknown on
 apb_pready (0) or apb_pslverr (x) at 160.4 ns``.
+
+Layout checks
+-------------
+
+Three scripts of our own judge a database, each from make with the
+database's path in a variable. Each prints a line for every check and ends
+with ``N passed, M failed``, and each fails when it cannot measure.
+
+==================  ====================================================
+target              what it checks
+==================  ====================================================
+``scan-sim``        traces every chain in the database from ``scan_in[i]``
+                    through SI and QN pins, buffers and inverters to
+                    ``scan_out[i]``, compares length, clock and flop order
+                    with the stitch report, then shifts a random pattern
+                    through all 26 chains at once in Icarus with the kit's
+                    cell models (``test_mode`` and ``scan_en`` high, both
+                    clocks at 10 ns) and checks every bit at the outputs,
+                    inverted where the chain's parity says so
+``metrics``         Vt mix (SLVT at most 32% of standard cells),
+                    utilization (standard cells and macros over the core,
+                    at most 70%), ``clk`` insertion delay at SS and the
+                    port registers' offset from the mean arrival at SS and
+                    FF (specification, Clock trees), each corner in a
+                    session of its own
+``check-floorplan`` outline, pins, macro places and keep-outs, chains and
+                    layers against the flow's settings
+==================  ====================================================
+
+The scan run is zero-delay and shows connectivity and shifting, not
+timing, which sign-off's shift mode covers. It failed on an SI link moved
+to a wrong flop, on a stitch report one flop short and on a tied SE, and
+passed on the placed database in about four minutes. ``metrics`` failed on
+the placed database (no tree), on a copy with 34,870 cells swapped to SLVT
+and with a corner's Liberty missing.
