@@ -51,6 +51,7 @@ lint:
 
 # PHYSICAL FLOW
 include flow/flow.mk
+include flow/views/views.mk
 
 # OWN CHECKS ON A DATABASE
 include scripts/metrics.mk

@@ -1,0 +1,53 @@
+VIEWS_DB ?= build/flow/final.odb
+VIEWS_DIR := build/views
+VIEWS_THREADS ?= $(if $(filter 1 2 3 4,$(FLOW_THREADS)),$(FLOW_THREADS),4)
+VIEWS_RUN = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) \
+  openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
+
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,bandicoot_aln.lef bandicoot_aln.v bandicoot_aln.spef \
+  bandicoot_aln_ss.lib bandicoot_aln_ff.lib func.sdc shift.sdc)
+
+.PHONY: views
+
+views: $(VIEWS_DIR)/logs/check.log
+
+# ABSTRACT AND NETLIST
+$(VIEWS_DIR)/bandicoot_aln.lef: $(VIEWS_DB) flow/views/abstract.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	set -o pipefail; $(VIEWS_RUN) flow/views/abstract.tcl 2>&1 | tee $(VIEWS_DIR)/logs/abstract.log \
+	  || { rm -f $@; exit 1; }
+
+$(VIEWS_DIR)/bandicoot_aln.v: $(VIEWS_DB) flow/views/netlist.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	set -o pipefail; $(VIEWS_RUN) flow/views/netlist.tcl 2>&1 | tee $(VIEWS_DIR)/logs/netlist.log \
+	  || { rm -f $@; exit 1; }
+
+# PARASITICS
+$(VIEWS_DIR)/bandicoot_aln.spef: $(VIEWS_DB) flow/views/parasitics.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	set -o pipefail; $(VIEWS_RUN) flow/views/parasitics.tcl 2>&1 | tee $(VIEWS_DIR)/logs/parasitics.log \
+	  || { rm -f $@; exit 1; }
+
+# TIMING MODELS
+# write_timing_model counts a port's driving cell into every arc, so the
+# models see the function mode without set_driving_cell.
+$(VIEWS_DIR)/func_model.sdc: constraints/func.sdc
+	@mkdir -p $(VIEWS_DIR)
+	sed '/^[[:space:]]*set_driving_cell/d' $< >$@
+	! grep -q set_driving_cell $@ || { rm -f $@; echo "$@ still sets a driving cell"; exit 1; }
+
+$(VIEWS_DIR)/bandicoot_aln_%.lib: $(VIEWS_DB) $(VIEWS_DIR)/bandicoot_aln.spef $(VIEWS_DIR)/func_model.sdc \
+    flow/views/timing_model.tcl flow/views/libraries.tcl
+	set -o pipefail; VIEWS_CORNER=$* $(VIEWS_RUN) flow/views/timing_model.tcl 2>&1 \
+	  | tee $(VIEWS_DIR)/logs/timing_model_$*.log || { rm -f $@; exit 1; }
+
+# CONSTRAINTS BY MODE
+$(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc: $(VIEWS_DIR)/%.sdc: constraints/%.sdc $(VIEWS_DB) \
+    $(VIEWS_DIR)/bandicoot_aln.spef flow/views/constraints.tcl flow/views/libraries.tcl
+	set -o pipefail; VIEWS_MODE=$* $(VIEWS_RUN) flow/views/constraints.tcl 2>&1 \
+	  | tee $(VIEWS_DIR)/logs/constraints_$*.log || { rm -f $@; exit 1; }
+
+# CHECK
+$(VIEWS_DIR)/logs/check.log: $(VIEW_FILES) flow/views/check.tcl
+	set -o pipefail; $(VIEWS_RUN) flow/views/check.tcl 2>&1 | tee $@.new
+	mv $@.new $@
