@@ -1,7 +1,7 @@
 Bandicoot-ALN integration notes
 ===============================
 
-``bandicoot_aln`` is one flat hard macro of 174.96 x 110.16 um with one
+``bandicoot_aln`` is one flat hard macro of 209.25 x 133.92 um with one
 supply (``VDD``, ``VSS``). It holds its ten SRAM macros and has no I/O cells.
 The chip provides two asynchronous clocks, two resets, the scan controls and
 the supply, and meets the port budgets below. The floorplan and the derived
@@ -16,14 +16,15 @@ edge   ports                                            pins   layer
 =====  ===============================================  =====  =====
 west   pixel stream (``px_*``)                          67     M4
 east   pose record (``pose_*``)                         130    M4
-south  APB (``apb_*``), ``test_mode``, ``scan_en``,     119    M5
+south  APB (``apb_*``), ``test_mode``, ``scan_en``,     139    M5
        ``scan_in``, ``scan_out``
 north  ``clk``, ``rst_n`` at the centre                 2      M5
 =====  ===============================================  =====  =====
 
 The south pins lie only between the south macros. Signal routing inside the
-block uses M1 to M7, and M8 and M9 carry its supply, so the LEF blocks every
-layer over the block and no top-level signal can cross it.
+block uses M2 to M7 (M1 only inside the cells), and M8 and M9 carry its
+supply, so the LEF blocks every layer over the block and no top-level signal
+can cross it.
 
 Clocks
 ------
@@ -134,8 +135,12 @@ available.
 Hand-off views
 --------------
 
-The views are built from the routed block. The flow reaches placement today,
-so none of them is built yet; the table gives what each will hold.
+The views are built from the routed block by ``make views`` and the GDS by
+``make final``. Each Liberty view is written in a session with only its
+corner loaded, from the function mode's SDC without ``set_driving_cell``, so
+that no port driver is counted into the arcs. The SDC of each mode is written
+as read with the tree built, so its port delays name the reference register
+nearest the mean clock arrival and need none of the sign-off procedures.
 
 ==========  ====================  ==============================================
 view        corner or mode        notes

@@ -582,8 +582,8 @@ the clock and reset enter the middle band without crossing a macro.
 Power grid
 ----------
 
-The block has one supply (``VDD``, ``VSS``). Signals are routed on M1 to M7,
-and M8 and M9 carry only the supply.
+The block has one supply (``VDD``, ``VSS``). Signals are routed on M2 to M7
+(M1 is used only inside the cells), and M8 and M9 carry only the supply.
 
 =====  ==========  =====================================  ==========  ================
 layer  direction   use                                    width (um)  pitch (um)
