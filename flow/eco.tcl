@@ -14,13 +14,15 @@ report_worst_slack -min
 report_tns
 
 # REPAIR
-# With no miss at either corner the database passes through unchanged. Otherwise
-# repair adds its cells, and only those are placed: every other cell is held
-# firm, because a neighbour moved under its wires loses its pin access in the
-# router.
+# The round runs only with ECO_REPAIR=1, because its detailed route takes about
+# 15 minutes an iteration on this block. Without it, or with no miss at either
+# corner, the database passes through unchanged. Repair adds its cells, and
+# only those are placed: every other cell is held firm, because a neighbour
+# moved under its wires loses its pin access in the router.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack < 0 || $hold_slack < 0} {
+set repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "1"}]
+if {$repair && ($setup_slack < 0 || $hold_slack < 0)} {
     set block [ord::get_db_block]
     set held {}
     foreach inst [$block getInsts] {
@@ -57,7 +59,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
         odb::dbWire_destroy [[$iterm getNet] getWire]
     }
 } else {
-    puts "eco: setup $setup_slack ps, hold $hold_slack ps, nothing to repair"
+    puts "eco: setup $setup_slack ps, hold $hold_slack ps, no repair round (ECO_REPAIR=$repair)"
 }
 
 write_db $flow_dir/5_3_eco.odb

@@ -102,6 +102,7 @@ cts: $(FLOW_DIR)/4_2_cts_repair.odb
 # ROUTING
 STAMP_INPUTS_5_1_global_route = flow/global_route.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc
 STAMP_INPUTS_5_2_detail_route = flow/detail_route.tcl flow/settings.tcl
+ECO_REPAIR ?= 0
 STAMP_INPUTS_5_3_eco = flow/extract.tcl flow/eco.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc
 
 $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_2_cts_repair.odb $(FLOW_DIR)/stamps/5_1_global_route.md5
@@ -112,7 +113,7 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/stamps/5
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/5_3_eco.md5
 	set -o pipefail; $(OPENROAD_RUN) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_extract.log
-	set -o pipefail; $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log
+	set -o pipefail; ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log
 
 route: $(FLOW_DIR)/5_3_eco.odb
 
