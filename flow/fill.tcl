@@ -4,8 +4,13 @@ read_db $flow_dir/5_3_eco.odb
 
 # FILL
 # Decap cells placed after routing can break spacing to the wires, so only
-# plain fillers go in here.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# plain fillers go in here, in each threshold flavour, since a gap takes the
+# implant of its neighbours.
+set fill_cells {}
+foreach flavour {L R SL} {
+    lappend fill_cells FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
