@@ -72,4 +72,4 @@ reason = "held by the main side while the acknowledge is high, and loaded by the
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload +pclk_period_ns=10"

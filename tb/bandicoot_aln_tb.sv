@@ -1188,6 +1188,8 @@ initial begin
         pclk_period = 10.0;
     else
         pclk_period = 3.3 * clk_period;
+    // The power run asks for the signed-off APB period.
+    void'($value$plusargs("pclk_period_ns=%f", pclk_period));
 
     phase = "power-on reset";
     #(POWER_ON_RESET_NS);
