@@ -47,9 +47,10 @@ Faults and fixes
        came up random at power-up.
      - serious
      - Every gate enable includes the synchronized reset of its domain.
-     - ``reset_main`` with the gates closed, and gate-level simulation from
-       random and all-ones starts
-     - RTL run passes; gate-level runs pending
+     - ``reset_main`` with the gates closed, and gate-level simulation of
+       every run from three random starts and from all ones, on the
+       synthesized and the routed netlist (sign-off gatesim, r08)
+     - passes
    * - R4
      - A gated unit could not drain once its input stopped.
      - moderate

@@ -189,10 +189,15 @@ the pose output. We change ``THRESHOLD`` and ``GATE`` only while
 Open items
 ----------
 
-- The block is placed, not routed. Clock tree, hold repair at FF, routing,
-  GDS and the hand-off views are not built, and no whole sign-off run has
-  been made.
-- Port timing, clock insertion delay and the IR-drop figures in the
-  specification are estimates until the routed runs measure them.
+- The block is routed and streamed to GDS, and a whole sign-off run has been
+  made on it. It is not signed off: hold misses by 7.5 ps at SS on a scan
+  input, 14 pins exceed the slew limit at SS, and power and IR drop are being
+  measured (Bandicoot-ALN run record r08).
+- On the routed block the ``clk`` insertion delay is 239 to 470 ps at SS and
+  132 to 272 ps at FF, and the port registers lie within 28.6 ps of the mean
+  arrival. The IR-drop figures in the specification are estimates.
+- The Liberty views list ``VDD`` and ``VSS`` as plain input pins, give the
+  cell area (not the outline) as the area, and the written SDC of each mode
+  keeps the committed file's ``set_load`` on the supply ports.
 - ``STATUS.idle`` rises only after its terms have held for 16 cycles, which
   covers the end-of-field marker travelling from the extractor into a list.

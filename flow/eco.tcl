@@ -59,7 +59,8 @@ if {$repair && ($setup_slack < 0 || $hold_slack < 0)} {
         odb::dbWire_destroy [[$iterm getNet] getWire]
     }
 } else {
-    puts "eco: setup $setup_slack ps, hold $hold_slack ps, no repair round (ECO_REPAIR=$repair)"
+    puts [format "eco: setup %.1f ps, hold %.1f ps, no repair round (ECO_REPAIR=%d)" \
+        [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $repair]
 }
 
 write_db $flow_dir/5_3_eco.odb

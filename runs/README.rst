@@ -2,7 +2,9 @@ Run records
 ===========
 
 Each row is a run that decided something. Slack is at SS in ``func``; hold
-is at FF. Records are the files beside this one.
+is at FF. Records are the files beside this one. From r08 on, slack is
+sign-off's, and the area column of r08 is sign-off's cell area without fill
+and taps. ``signoff.csv`` holds the figures of the last whole sign-off run.
 
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 record  commit   stage reached       WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)
@@ -15,6 +17,7 @@ r04     f4896d5  detailed placement  +88.9     0         ,           0.10      ,
 r05     8668f54  detailed placement  +88.9     0         ,           0.10      ,    14,662 cells
 r06     ed8e7b2  clock tree          -67.9     -4,181    -96.4 (SS)  ,         ,    ,
 r07     5dc30cf  global route        -1.7      -2.6      +6.9        0         ,    15,725 cells
+r08     497ca67  GDS, sign-off       +21.6     0         +1.8        0         0    10,947 cells
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 
 A comma marks a figure that the stage does not give.

@@ -9,33 +9,45 @@ emits a 128-bit pose record per field. It is one flat ASAP7 hard macro, top
 `bandicoot_aln`, with ten SRAM macros, closed at 1.0 GHz at SS (0.63 V,
 100 C) with APB on its own 100 MHz clock.
 
-![placed layout](doc/bandicoot_aln_placed.png)
+![routed layout](doc/bandicoot_aln_routed.png)
 
-The picture is the placed database of `make place` (drawn by
+The picture is the routed and filled database of `make final` (drawn by
 `flow/image.tcl`, reduced to 64 colours): keypoint lists at the west, hash
 banks and vote banks in pairs along the north and south edges, pixel pins
-west, pose pins east, APB and scan south.
+west, pose pins east, APB and scan south. The placed database is
+`doc/bandicoot_aln_placed.png`.
 
-**Status: not signed off.** The design is placed, not routed. A first,
-unrepaired clock tree misses setup by 68 ps and hold by 96 ps at SS (run
-record r06). No routing, GDS or whole `signoff` run exists yet, so every layout, timing,
-power and deck check is open. The block is flat, so its flat timing is its
-own timing.
+**Status: not signed off.** The first complete pass (run record r08) took
+the block from RTL to GDS with `make final` and made a whole `signoff run`
+in `func` and `shift` at SS, TT and FF on it. Routing, DRC, LVS, clocks,
+constraints, equivalence, gate-level simulation and the function checks
+pass. Open are a hold miss of 7.5 ps at SS on two scan-input paths, 14 pins
+over the slew limit at SS, and the power and IR-drop checks, whose first
+run stopped on the workload's APB period. Each stands in `signoff/pending`.
+The block is flat, so its flat timing is its own timing.
+
+**RTL freeze.** The RTL of commit 497ca67 is frozen, and with it the outline:
+a core of 204.93 x 129.60 um (die 209.25 x 133.92 um) at a starting
+utilization of 52.0% (9,172 um2 of cells and 4,635 um2 of macros). Later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, SS, func | 1.0 ns | placed WNS +88.9 ps, TNS 0 (ideal clocks, OCV and uncertainty in) | `make place`, r04 and r05 |
-| hold at FF | met | not run; -96.4 ps at SS after an unrepaired tree | `make cts`, r06 |
-| throughput | 16,384 cycles per field | 16,384 (`FIGURE cycles_per_field`) | bench `workload`, r03 |
-| vote loop | one cycle, no exception | no exception in the SDC; not yet timed with a tree | r04 |
-| outline | about 1.6:1, 52% | 204.93 x 129.60 um core (1.58:1), 52.0% | `make floorplan`, r04 |
-| cells | about 50,000 (plan), 150,000 (limit) | 72,038 (58,648 logic cells) | synthesis, r01 |
-| SLVT share | at most 32% | 8.3% of cells after placement | r04 |
-| scan | full scan, chains under 500 | 26 chains, at most 468 flops | `make check-floorplan`, r04 |
-| static IR drop | 3% per rail | estimate only (specification, Power grid) | |
-| function | bench, coverage, mutants | pass | `signoff --only`, r03 |
+| main clock, SS, func | 1.0 ns | setup met in every mode and corner (sign-off) | `signoff run`, r08 |
+| hold at FF | met | met; at SS two scan-input paths miss by 7.5 ps | `signoff run`, r08 |
+| throughput | 16,384 cycles per field | 16,384 (`FIGURE cycles_per_field`) | bench `workload`, r08 |
+| vote loop | one cycle, no exception | timed register to register, no exception | `signoff run`, r08 |
+| outline | about 1.6:1, 52% | 204.93 x 129.60 um core (1.58:1), 52.0% at the floorplan, 58.7% routed | `make floorplan`, `make metrics`, r08 |
+| cells | about 50,000 (plan), 150,000 (limit) | 72,028 synthesized, 79,774 standard cells routed | r08 |
+| SLVT share | at most 32% | 8.0% of standard cells | `make metrics`, r08 |
+| scan | full scan, chains under 500 | 26 chains, at most 468 flops, all shift a pattern | `make scan-sim`, r08 |
+| `clk` insertion delay, SS | at most 500 ps | 239 to 470 ps | `make metrics`, r08 |
+| port registers | within 30 ps of the mean | 28.6 ps at SS, 24.2 ps at FF | `make metrics`, r08 |
+| routing | no violation, M2 to M7 | 0 router violations, 0 DRC, LVS clean | `signoff run`, r08 |
+| static IR drop | 3% per rail | not measured yet (first run stopped on the workload period) | r08 |
+| function | bench, coverage, mutants, gate level | pass | `signoff run`, r08 |
 | no unknown control output after reset | none | none in the four-state run | `make xsim` |
 
 Figures name the run record in `runs/` that made them. Commit and date are in
@@ -46,12 +58,12 @@ that record.
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog, one module per file |
-| `tb/` | top-level testbench and macro simulation models |
+| `tb/` | top-level testbench, macro simulation models, scan shift simulation (`tb/scan`) |
 | `model/` | bit-exact reference model and case generator |
 | `tests/cases/` | generated stimulus and expected results |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
-| `scripts/` | floorplan and scan check |
+| `scripts/` | floorplan and scan check, block figures from a database |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review, integration notes, verification plan |
 | `runs/` | run table and run records |
@@ -71,21 +83,37 @@ lock,design,bench,coverage,mutants`, and beside it the flow through placement
 
 Other targets: `make cases` (regenerate `tests/cases`), `make sim` (the twelve
 bench runs in Verilator), `make synth`, `make floorplan`, `make place`,
-`make signoff`. Results go to `build/`, which a clean checkout does not have.
+`make cts`, `make route`, `make final` (fill, GDS and picture), `make views`
+(LEF, netlist, SPEF, Liberty at SS and FF, SDC of each mode, in
+`build/views`), `make scan-sim`, `make metrics` and `make check-floorplan`
+(each on the database in `SCAN_DB`, `METRICS_DB` or `CHECK_DB`), and
+`make signoff`, which builds everything from a clean checkout to GDS and the
+views, runs the three own checks on the routed database, `make xsim` and the
+whole `signoff run`. Results go to `build/`, which a clean checkout does not
+have. Each flow stage writes its own database and reruns only when the
+content of its inputs changes. The ECO stage on the routed database reports
+its misses and repairs them only with `ECO_REPAIR=1` (run record r08).
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys,
-Verilator, Icarus Verilog, Python 3 with NumPy.
+Verilator, Icarus Verilog, KLayout (the GDS stream), Python 3 with NumPy.
 
 ## Open items
 
-- Macro clock pins on the register tree, post-tree repair, hold at FF, routing, fill, GDS, the ECO stage and the
-  hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, SDC) are not
-  built yet.
-- No whole `signoff` run has been made; `signoff/pending` does not exist yet
-  because only the function checks and the early checks have been run.
-- Gate-level simulation (design review R3) is not run.
+The rows of `signoff/pending` are the sign-off misses, each with its figure
+and cause. Beyond them:
+
+- The ECO repair round (`make route ECO_REPAIR=1`) fixed the routed hold miss
+  in placement but its detailed route took about 15 minutes an iteration and
+  stopped once on a pin without an access point, so it was not finished in
+  this pass (r08).
+- `scripts/check_floorplan.tcl` fails on the routed database on one item: it
+  finds signal wiring on M1, where the flow's setting routes on M2 to M7.
+  These shapes have not been examined yet; the router's pin access to the
+  cells' M1 pins is the likely source. The requirement allows M1.
 - The hot-bin run holds four votes in one bin for 3,167 cycles, but at most
   1,167 in a row; the verification plan explains the geometric bound.
-- Three mutants of the current draw survive and change no port behaviour
+- The mutants of the current draw that survive change no port behaviour
   (verification plan).
+- The SRAM macros have typical views only, so paths through them, and the
+  power and IR figures, are estimates.
