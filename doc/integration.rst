@@ -127,10 +127,12 @@ block, from its M9 pins to the cells         1.0%       0.44% (3.1 mV)
 total per rail, at 0.7 V                     3.0%
 ===========================================  =========  ===================
 
-The block draws about 43 mW at the typical corner (23 mW in the macros,
-20 mW in the logic, both estimates), which is 61 mA per rail. The figure is
-replaced by the power of the workload run on the final netlist once it is
-available.
+The block was first estimated at 43 mW at the typical corner. The workload
+run on the routed netlist gives 73.8 mW at TT (62.0 mW in the macros, from
+their Liberty and the stated macro power, so an estimate), which is about
+105 mA per rail at 0.7 V. Fed only at its own M9 pin shapes, the block's
+drop is 2.6% (run record r08), more than the 1.0% in the table, so the chip
+grid must feed the block's M9 straps along their length.
 
 Hand-off views
 --------------

@@ -646,7 +646,13 @@ total                                          1.7 (0.24%)   3.1 (0.44%)
 The estimate is well inside the 3% limit and inside the 1% that the block
 keeps of the limit, which is shared with the chip grid (Bandicoot-ALN
 integration notes, section Power). It assumes the M9 straps are fed along
-their length, as the block's sign-off check does.
+their length.
+
+The first sign-off run on the routed block (run record r08) measured 73.8 mW
+on the workload at TT, 62.0 mW of it in the macros, and a static drop of
+2.56% on VDD and 2.64% on VSS, with the supplies fed only at the ten M9 pin
+shapes of each rail. That is within the 3% limit but not within the 1% kept
+for the block. The worst point is the west edge of vote bank 0.
 
 Port timing budgets
 -------------------

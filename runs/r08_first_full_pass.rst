@@ -86,6 +86,19 @@ proved, RTL match with 77 of 37,267 points resting on random cycles.
   workload asks for 10 ns.
 - ir: not run, because the power was not known.
 
+``signoff run --only bench,power,ir --record`` then ran on the same
+database with the bench and workload of 497ca67. All three pass::
+
+    PASS  power        4 of 4 items passed, 429 s
+    PASS  ir           2 of 2 items passed, 697 s
+    ir drop/VSS pass 2.641 % (at most 3), 18.5 mV at banks[0].vote_bank.grid.macro
+
+The workload draws 73.8 mW at TT (62.0 mW in the macros, 5.7 mW in the
+clock, 1.4 mW of leakage), against the 43 mW estimated in the
+specification. Fed only at the ten M9 pin shapes of each rail, the drop is
+2.56% on VDD and 2.64% on VSS, inside the 3% limit but over the 1% that the
+specification keeps for the block, which stands as an open item.
+
 The own checks on ``final.odb``: ``make scan-sim`` 26 passed (every chain
 shifts its pattern), ``make metrics`` 12 passed (SLVT 8.0%, utilization
 58.7%, ``clk`` insertion 239 to 470 ps at SS, port registers within 28.6 ps

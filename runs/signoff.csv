@@ -8,6 +8,7 @@ bandicoot_aln,exceptions,16
 bandicoot_aln,hold_slack_ns,-0.007487
 bandicoot_aln,max_delays_ns,12.5
 bandicoot_aln,period_ns,1
+bandicoot_aln,power_mw,73.7509
 bandicoot_aln,setup_slack_ns,0.021607
 bandicoot_aln,synth_cells,72028
 bandicoot_aln,timed_endpoints,49434

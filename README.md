@@ -21,9 +21,10 @@ west, pose pins east, APB and scan south. The placed database is
 the block from RTL to GDS with `make final` and made a whole `signoff run`
 in `func` and `shift` at SS, TT and FF on it. Routing, DRC, LVS, clocks,
 constraints, equivalence, gate-level simulation and the function checks
-pass. Open are a hold miss of 7.5 ps at SS on two scan-input paths, 14 pins
-over the slew limit at SS, and the power and IR-drop checks, whose first
-run stopped on the workload's APB period. Each stands in `signoff/pending`.
+pass, and power and IR drop pass in a rerun with the workload at the
+signed-off APB period. Open are a hold miss of 7.5 ps at SS on two
+scan-input paths and 14 pins over the slew limit at SS. Each stands in
+`signoff/pending` with the open items of the own checks.
 The block is flat, so its flat timing is its own timing.
 
 **RTL freeze.** The RTL of commit 497ca67 is frozen, and with it the outline:
@@ -46,7 +47,7 @@ changes need a reason from a report, a review or a failing test.
 | `clk` insertion delay, SS | at most 500 ps | 239 to 470 ps | `make metrics`, r08 |
 | port registers | within 30 ps of the mean | 28.6 ps at SS, 24.2 ps at FF | `make metrics`, r08 |
 | routing | no violation, M2 to M7 | 0 router violations, 0 DRC, LVS clean | `signoff run`, r08 |
-| static IR drop | 3% per rail | not measured yet (first run stopped on the workload period) | r08 |
+| static IR drop | 3% per rail (1% kept for the block) | 2.56% VDD, 2.64% VSS at 73.8 mW (TT) | `signoff run --only bench,power,ir`, r08 |
 | function | bench, coverage, mutants, gate level | pass | `signoff run`, r08 |
 | no unknown control output after reset | none | none in the four-state run | `make xsim` |
 
