@@ -103,9 +103,13 @@ The own checks on ``final.odb``: ``make scan-sim`` 26 passed (every chain
 shifts its pattern), ``make metrics`` 12 passed (SLVT 8.0%, utilization
 58.7%, ``clk`` insertion 239 to 470 ps at SS, port registers within 28.6 ps
 at SS and 24.2 ps at FF), ``make views`` built and checked all views, and
-the floorplan and scan check passed 43 of 44. Its miss is signal wiring that
-it reads on M1, where sign-off measures 0 um of M1 wire, so the check most
-likely takes the router's V1 vias for M1 wiring. That has not been examined.
+the floorplan and scan check passed 43 of 44. Its miss was signal wiring
+that it read on M1, where sign-off measures 0 um of M1 wire. The decoded
+wires hold 246,621 paths that start on an M1 pin with a single point and
+climb at once through a via, and no M1 segment. The check now counts a layer
+only where a wire runs between two points on it or a patch lies on it, and
+passes 44 of 44 on ``final.odb``. On a copy with one 1 um M1 wire added it
+fails with ``FAIL signal layers: 1 outside M2-M7, first: signal wiring on M1``.
 
 RTL freeze is declared with this pass. The outline is fixed: core 204.93 x
 129.60 um, die 209.25 x 133.92 um, 52.0% starting utilization (9,172 um2 of

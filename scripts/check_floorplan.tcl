@@ -260,6 +260,9 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+# A path that starts on a pin's M1 and climbs at once through a via holds one
+# point on M1 and no wire there, so a layer counts only where a wire runs
+# between two points on it, or where a patch lies on it.
 set wired 0
 set wire_layers [dict create]
 set decoder [odb::dbWireDecoder]
@@ -267,9 +270,19 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
     incr wired
     $decoder begin [$net getWire]
-    while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+    set last {}
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
         set layer [$decoder getLayer]
-        if {$layer ne "NULL"} { dict set wire_layers [$layer getName] [$layer getRoutingLevel] }
+        if {$layer eq "NULL"} continue
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+            set last {}
+        } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {[llength $last] && $point ne $last} { dict set wire_layers [$layer getName] [$layer getRoutingLevel] }
+            set last $point
+        } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+            dict set wire_layers [$layer getName] [$layer getRoutingLevel]
+        }
     }
 }
 dict for {name level} $wire_layers {

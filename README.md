@@ -108,10 +108,6 @@ and cause. Beyond them:
   in placement but its detailed route took about 15 minutes an iteration and
   stopped once on a pin without an access point, so it was not finished in
   this pass (r08).
-- `scripts/check_floorplan.tcl` fails on the routed database on one item: it
-  finds signal wiring on M1, where the flow's setting routes on M2 to M7.
-  These shapes have not been examined yet; the router's pin access to the
-  cells' M1 pins is the likely source. The requirement allows M1.
 - The hot-bin run holds four votes in one bin for 3,167 cycles, but at most
   1,167 in a row; the verification plan explains the geometric bound.
 - The mutants of the current draw that survive change no port behaviour
