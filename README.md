@@ -104,10 +104,15 @@ Verilator, Icarus Verilog, KLayout (the GDS stream), Python 3 with NumPy.
 The rows of `signoff/pending` are the sign-off misses, each with its figure
 and cause. Beyond them:
 
-- The ECO repair round (`make route ECO_REPAIR=1`) fixed the routed hold miss
-  in placement but its detailed route took about 15 minutes an iteration and
-  stopped once on a pin without an access point, so it was not finished in
-  this pass (r08).
+- The ECO repair round (`make route ECO_REPAIR=1`, after removing
+  `build/flow/5_3_eco.odb`, since the setting is not among the stage's
+  inputs) placed four hold buffers for the routed hold miss, but its
+  detailed route took about 15 minutes an iteration and stopped once on a pin
+  without an access point, so it was not finished in this pass (r08). The
+  slew misses need a design repair in the same round.
+- `make signoff` has not yet been run as one command from a clean checkout.
+  Its parts were run in its order on one clone (`make place`, `make final`,
+  `make views`, the three own checks and `signoff run`, r08).
 - The hot-bin run holds four votes in one bin for 3,167 cycles, but at most
   1,167 in a row; the verification plan explains the geometric bound.
 - The mutants of the current draw that survive change no port behaviour
