@@ -83,3 +83,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_field"
 max = 16384
+
+# OUTLINE FIXED AT RTL FREEZE
+# 209.25 x 133.92 um die, from 52% starting utilization at 1.58:1
+[[goal]]
+figure = "die_area_um2"
+max = 28023
