@@ -153,10 +153,77 @@ def hot_table(shapes, seed):
     return builder.finish(random.Random(seed))
 
 
-def hot_field():
+def cluster_field():
     first = square_array(160, 96, 6, 6)
     second = [Rectangle(160, 64, 160, 65, 2, 8, 3, 6)]
     return second + first
+
+
+# HOT BIN RUN
+HOT_RUN_MIN = 2000                # cycles of four votes in the hot bin
+
+
+def run_field(rows=5):
+    """Line ends in three aligned 16 x 16 blocks, each 160 px right of and one block below the last.
+
+    Horizontal lines (types 6 and 7) fill blocks (10,4) and (30,6), vertical
+    lines (types 4 and 5) block (20,5). The anchor types of a block share type
+    bits [2:1] and qdx inside a block lies between 0x7C and 0x83, so no two
+    keys of the first two blocks fold to one bucket. The 160 px step puts qdx
+    of the pairs between blocks between 0xA4 and 0xAB, clear of both."""
+    across = [Rectangle(160, 64, 162, 64, 4, 4, 2, 8)]
+    down = [Rectangle(320, 80, 320, 81, 2, 8, 3, rows)]
+    tail = [Rectangle(480, 96, 482, 96, 4, 4, 2, 8)]
+    return across + down + tail
+
+
+def run_table(shapes, seed):
+    """Entries for the longest stretch of pass 1 whose buckets each serve one type pair of one block.
+
+    Both entries of a bucket of the stretch point its block at the hot bin.
+    Every other bucket is left free."""
+    pairs = model.form_pairs(keypoints_of(shapes)[:model.MAX_KEYPOINTS])
+    wanted = []
+    for pair in pairs:
+        target = hot_target(pair.anchor.x, pair.anchor.y)
+        wanted.append(((pair.bank, pair.bucket), (pair.tp,) + target) if target else None)
+    cycles = [wanted[index:index + 2] for index in range(0, len(wanted) - 1, 2)]
+
+    options = collections.defaultdict(collections.Counter)
+    shared = 0
+
+    def move(cycle, step):
+        nonlocal shared
+        for bucket, option in cycle:
+            before = len(options[bucket])
+            options[bucket][option] += step
+            if not options[bucket][option]:
+                del options[bucket][option]
+            after = len(options[bucket])
+            shared += (after > 1) - (before > 1)
+
+    # two pointers over the cycles
+    first, best = 0, (0, 0)
+    for last, cycle in enumerate(cycles):
+        if None in cycle:
+            for earlier in cycles[first:last]:
+                move(earlier, -1)
+            first = last + 1
+            continue
+        move(cycle, 1)
+        while shared:
+            move(cycles[first], -1)
+            first += 1
+        if last + 1 - first > best[1] - best[0]:
+            best = (first, last + 1)
+
+    builder = model.TableBuilder()
+    for cycle in cycles[best[0]:best[1]]:
+        for (bank, bucket), (tp, mx, my) in cycle:
+            if builder.words[model.table_line(bank, bucket, 0)] is None:
+                builder.insert(bank, bucket, mx, my, tp)
+                builder.insert(bank, bucket, mx, my, tp)
+    return builder.finish(random.Random(seed))
 
 
 # CASE WRITING
@@ -174,6 +241,7 @@ class Case:
     accumulate: bool = False
     preload: list = None
     check_grid: bool = False
+    hot_run: int = 0
     facts: list = dataclasses.field(default_factory=list)
     outcome: model.Outcome = None
 
@@ -238,6 +306,7 @@ def parameter_words(case):
     words[5] = int(case.preload is not None)
     words[6] = case.outcome.framing_errors
     words[7] = case.outcome.dropped_keypoints
+    words[8] = case.hot_run
     return words
 
 
@@ -347,37 +416,71 @@ def workload(layout, table, full_buckets):
 
 
 # HOT BIN
-def hotbin():
-    shapes = hot_field()
-    table = hot_table(shapes, seed=21)
+def longest_hot_span(votes, target):
+    """First and last cycle + 1 of the longest run of four votes in one bin."""
+    best, first = (0, 0), None
+    for cycle, start in enumerate(range(0, len(votes) - 1, 2)):
+        if votes[start] == [target, target] and votes[start + 1] == [target, target]:
+            first = cycle if first is None else first
+            if cycle + 1 - first > best[1] - best[0]:
+                best = (first, cycle + 1)
+        else:
+            first = None
+    return best
+
+
+def hotbin(rows=5):
+    shapes = run_field(rows)
+    table = run_table(shapes, seed=21)
     case = Case(
         name="hotbin", summary="all four vote lanes into one bin",
-        description=("One field of two dense clusters, each inside one aligned 16 x 16 block. "
-                     "The first is a 6 x 6 array of 2 x 2 squares at a 3 px pitch, which puts "
-                     "121 keypoints in its block. The second, in the block above, is an array "
-                     "of vertical 2 px lines at 2 px and 3 px pitch, whose keys differ. Both "
-                     "entries of every used bucket are identical and point every anchor of a "
-                     f"cluster at bin ({HOT_X},{HOT_Y})."),
-        behaviours=[
-            "long runs of cycles whose four votes all go to one count of one word",
-            "a single bin collects over 9,000 votes",
-            "all correspondences of a cluster map to one model point, so the pose is "
-            "valid but far from a similarity",
-            "the vote grid is read back and compared after the field"],
-        fields=[model.Field(shapes)], notes=["two clusters"], table=table, check_grid=True)
+        description=("One field of line ends in three aligned 16 x 16 blocks, each 160 px right "
+                     "of and one block below the one before. Blocks (10,4) and (30,6) hold "
+                     "horizontal 3 px lines at 4 px pitch in x and 2 px in y, block (20,5) "
+                     "vertical 2 px lines at 2 px and 3 px pitch. The keys of one block fold to "
+                     "buckets of their own, and the 160 px step keeps the pairs between blocks "
+                     "out of them. The table serves the longest stretch of pass 1 in which "
+                     "every bucket is wanted by one type pair of one block. Both entries of "
+                     f"such a bucket are identical and point that block at bin ({HOT_X},{HOT_Y}), "
+                     "and every other bucket is free. "
+                     "The third block gives the last anchors of the second their full 32 "
+                     "partners. Its own keys are those of the first block, so its pairs vote "
+                     "elsewhere."),
+        behaviours=[],
+        fields=[model.Field(shapes)], notes=["three blocks of line ends"], table=table,
+        check_grid=True)
     run_case(case)
     result = case.outcome.results[0]
     hot = model.bin_index(HOT_X, HOT_Y)
     cycles, longest = model.hot_cycles(result.votes, hot)
+    first, last = longest_hot_span(result.votes, hot)
+    assert last - first == longest
+    bank_conflicts = sum(result.pairs[2 * cycle].bank == result.pairs[2 * cycle + 1].bank
+                         for cycle in range(first, last))
     hot_pairs = sum(1 for votes in result.votes if votes == [hot, hot])
-    first_cluster = sum(1 for point in result.keypoints
-                        if 160 <= point.x < 176 and 96 <= point.y < 112)
-    assert result.peak_bin == hot and first_cluster == 121
+    blocks = collections.Counter((point.x >> 4, point.y >> 4) for point in result.keypoints)
+    assert result.peak_bin == hot and blocks == {(10, 4): 64, (20, 5): 16 * rows, (30, 6): 64}
+    assert longest >= HOT_RUN_MIN, f"longest hot run {longest} cycles, under {HOT_RUN_MIN}"
+    case.hot_run = longest
+    conflict_text = "none of them" if bank_conflicts == 0 else f"{bank_conflicts:,} of them"
+    conflict_count = "No cycle" if bank_conflicts == 0 else f"{bank_conflicts} cycles"
+    conflict_verb = "has" if bank_conflicts < 2 else "have"
+    case.behaviours = [
+        f"{longest:,} consecutive cycles from cycle {first} of pass 1 whose four votes all go "
+        f"to one count of one word, {conflict_text} with both pairs in one hash bank",
+        "the pairs from one block to the next vote into the hot bin as well",
+        f"a single bin collects {result.peak_count:,} votes",
+        "all correspondences of a block map to one model point, so the pose is valid but "
+        "far from a similarity",
+        "the vote grid is read back and compared after the field",
+        f"params.hex word 8 holds the longest run, and the testbench fails when it is under "
+        f"{HOT_RUN_MIN:,}"]
     case.facts.append(
         f"Pass 1 has {len(result.pairs)} pairs in {(len(result.pairs) + 1) // 2} cycles. "
         f"{hot_pairs} pairs send both votes to the hot bin, and {cycles} cycles send all four "
-        f"votes there, the longest run being {longest} cycles (pass order, two pairs a cycle, "
-        "stalls ignored).")
+        f"votes there, the longest run being {longest} cycles from cycle {first} (pass order, "
+        f"two pairs a cycle, stalls ignored). {conflict_count} of the run {conflict_verb} both "
+        f"pairs in one hash bank. The exit criterion asks for at least {HOT_RUN_MIN} cycles.")
     return case
 
 
@@ -478,7 +581,7 @@ def overflow(table):
 
 # SATURATE
 def saturate():
-    shapes = hot_field()
+    shapes = cluster_field()
     table = hot_table(shapes, seed=21)
     moves = [(0, 0), (16, 0), (-16, 0)]
     fields = [model.Field(model.shifted_rectangles(shapes, *move)) for move in moves]
@@ -667,6 +770,8 @@ def main():
         write_case(case)
         print(f"{case.name:11s} {len(case.fields)} fields, FRAMING_ERRORS {case.outcome.framing_errors}, "
               f"DROPPED_KEYPOINTS {case.outcome.dropped_keypoints}")
+        if case.hot_run:
+            print(f"{'':11s} longest hot-bin run {case.hot_run} cycles, at least {HOT_RUN_MIN}")
     write(os.path.join(CASES, "README.rst"), index_text(cases))
 
 

@@ -24,6 +24,7 @@ localparam int WATCHDOG_CYCLES = 100000;
 localparam int RECORD_TIMEOUT = 60000;
 localparam int FIELD_BUDGET = 16384;
 localparam int STALL_HOLD_CYCLES = 4000;
+localparam int HOT_RUN_MIN = 2000;        // pass-1 cycles of four votes in one bin
 localparam real RESET_NS = 60.0;
 localparam int MAIN_RESET_SETTLE = 6;     // clk edges: synchronizer, output register, margin
 localparam int APB_RESET_SETTLE = 4;      // apb_pclk edges: synchronizer, output register
@@ -438,6 +439,20 @@ task automatic run_overflow;
     send_case(1'b0);
     case_finish();
     check_field_budget(1'b0);
+endtask
+
+task automatic run_hotbin;
+    case_start("hotbin");
+    send_case(1'b0);
+    case_finish();
+
+    // The bench does not look inside the design, so the run length is the
+    // model's figure from params.hex word 8.
+    phase = "hot-bin run";
+    $display("FIGURE hot_run_cycles %0d", case_params[8]);
+    if (case_params[8] < HOT_RUN_MIN)
+        fail($sformatf("longest run of four votes in the hot bin is %0d cycles, at least %0d required",
+                       case_params[8], HOT_RUN_MIN));
 endtask
 
 task automatic run_plain_case(input string name);
@@ -1202,7 +1217,7 @@ initial begin
     note_progress();
 
     if (test_name == "workload") run_workload();
-    else if (test_name == "hotbin") run_plain_case("hotbin");
+    else if (test_name == "hotbin") run_hotbin();
     else if (test_name == "conflicts") run_conflicts();
     else if (test_name == "framing") run_plain_case("framing");
     else if (test_name == "overflow") run_overflow();
