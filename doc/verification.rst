@@ -24,7 +24,9 @@ file                contents
                     [4] 1 when ``grid.hex`` is to be checked, [5] 1 when
                     ``preload.hex`` is to be written before the first field,
                     [6] expected ``FRAMING_ERRORS``, [7] expected
-                    ``DROPPED_KEYPOINTS`` after the last field, [8..15] 0
+                    ``DROPPED_KEYPOINTS`` after the last field, [8] the
+                    longest run of pass-1 cycles with four votes in the
+                    hot bin (``hotbin`` only, else 0), [9..15] 0
 ``table.hex``       2,048 words of 32 bits, the hash entry at APB address
                     ``0x2000 + 4*line``
 ``fields.hex``      256 words of 64 bits for each field ``f``, from line
@@ -65,9 +67,9 @@ run                what it checks
                    array, 2 px grating, vertical and 64 px horizontal
                    repeats with full buckets, shifted layout crops); every
                    record, and ``FIGURE cycles_per_field``, at most 16,384
-``hotbin``         all four lanes into one bin (3,167 pair cycles with four
-                   votes in the hot bin, the longest run 1,167), records and
-                   the whole vote grid read back
+``hotbin``         all four lanes into one bin for 2,304 pair cycles in a row
+                   (fails under 2,000), records and the whole vote grid read
+                   back, ``FIGURE hot_run_cycles``
 ``conflicts``      hash-bank and vote-bank conflicts, random gaps on
                    ``px_valid`` and random ``pose_ready``; then six main
                    resets cutting pass 1 in accumulate mode, after each of
@@ -93,13 +95,45 @@ run                what it checks
                    interlock); no record lost or changed
 =================  ==========================================================
 
-The hot-bin run cannot hold four votes in one bin for 2,000 consecutive
-cycles. A bin is 16 x 16 pixels of ``mx - ox``, so all anchors of such a run
-must lie in one aligned 16 x 16 block of the image, which holds at most 121
-keypoints (2 x 2 squares at a 3 px pitch), or 1,936 pair cycles. The case
-therefore stacks a second cluster whose keys differ, which gives 3,167 cycles
-with all four votes in the hot bin, of which the longest unbroken run is
-1,167.
+Hot-bin run. A pair sends both votes to one bin when both entries of its
+bucket carry its type pair and point its anchor's 16 x 16 block at that bin.
+A bucket holds one such choice, so a run of cycles stays in the hot bin only
+while every bucket it uses is wanted by one type pair of one block. Anchors of
+different blocks can therefore share a run wherever their keys fold to
+different buckets, and the run is not bounded by the 121 keypoints of one
+block.
+
+The case uses three aligned blocks of line ends, each 160 px right of and one
+block below the one before:
+
+- Blocks (10,4) and (30,6) hold horizontal 3 px lines (types 6 and 7) and
+  block (20,5) vertical 2 px lines (types 4 and 5), 64 and 80 keypoints.
+- The anchor types of a block share type bits [2:1] and qdx inside a block
+  lies between 0x7C and 0x83, so no two keys of the first two blocks fold to
+  one bucket.
+- The 160 px step puts the pairs between blocks at qdx 0xA4 to 0xAB, clear of
+  both. These pairs vote into the hot bin too.
+- The third block gives the last anchors of the second block their full 32
+  partners. Its own keys are those of the first block, so its pairs vote
+  elsewhere.
+
+Pass 1 then has 2,304 cycles in a row with four votes in the hot bin, from
+its first cycle on (pass order, two pairs a cycle, stalls ignored), and none
+of them has both pairs in one hash bank. The generator stops below 2,000
+cycles and writes the figure to ``params.hex`` word 8, and the testbench
+fails the run when that word is under 2,000. With the second block cut to
+three rows of lines the run is 1,792 cycles. The generator then stopped, and
+with its limit lifted the testbench failed with ``longest run of four votes
+in the hot bin is 1792 cycles, at least 2000 required``. In a Verilator run
+of the case, a scratch copy of the bench with a probe on the lane outputs
+(not part of the bench) counted 2,304 clock cycles with four votes in the
+hot bin, 2,289 of them in a row. The first 15 arrive on every other clock
+while the pair former fills its window.
+
+A longer run would need a third block whose keys fold apart from both.
+Blocks of 2 x 2 squares do not give one, because their corners (types 0 to 3)
+take both values of type bit 1, and the keys of one such block fold together
+at qdy values one apart.
 
 Mutants that no port shows. The sign-off mutation check draws its mutants at
 random. Three survivors of the current draw change no output that the

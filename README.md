@@ -113,8 +113,6 @@ and cause. Beyond them:
 - `make signoff` has not yet been run as one command from a clean checkout.
   Its parts were run in its order on one clone (`make place`, `make final`,
   `make views`, the three own checks and `signoff run`, r08).
-- The hot-bin run holds four votes in one bin for 3,167 cycles, but at most
-  1,167 in a row; the verification plan explains the geometric bound.
 - The mutants of the current draw that survive change no port behaviour
   (verification plan).
 - The SRAM macros have typical views only, so paths through them, and the
