@@ -88,7 +88,7 @@ check-floorplan: $(CHECK_DB) $(FLOW_DIR)/2_1_floorplan.odb
 	CHECK_DB=$(CHECK_DB) openroad -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
 
 # CLOCK TREE
-STAMP_INPUTS_4_1_clock_tree = flow/clock_tree.tcl flow/settings.tcl constraints/func.sdc
+STAMP_INPUTS_4_1_clock_tree = flow/clock_tree.tcl flow/scan_order.tcl flow/netlist_trace.tcl flow/settings.tcl constraints/func.sdc
 STAMP_INPUTS_4_2_cts_repair = flow/cts_repair.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc
 
 $(FLOW_DIR)/4_1_clock_tree.odb: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/stamps/4_1_clock_tree.md5
@@ -102,8 +102,7 @@ cts: $(FLOW_DIR)/4_2_cts_repair.odb
 # ROUTING
 STAMP_INPUTS_5_1_global_route = flow/global_route.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc
 STAMP_INPUTS_5_2_detail_route = flow/detail_route.tcl flow/settings.tcl
-ECO_REPAIR ?= 0
-STAMP_INPUTS_5_3_eco = flow/extract.tcl flow/eco.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc
+STAMP_INPUTS_5_3_eco = flow/extract.tcl flow/eco.tcl flow/eco_report.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc
 
 $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_2_cts_repair.odb $(FLOW_DIR)/stamps/5_1_global_route.md5
 	set -o pipefail; $(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_1_global_route.log
@@ -113,7 +112,9 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/stamps/5
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/5_3_eco.md5
 	set -o pipefail; $(OPENROAD_RUN) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_extract.log
-	set -o pipefail; ECO_REPAIR=$(ECO_REPAIR) $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log
+	set -o pipefail; $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log
+	set -o pipefail; EXTRACT_DB=$(FLOW_DIR)/5_3_eco.odb $(OPENROAD_RUN) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_extract.log
+	set -o pipefail; $(OPENROAD_RUN) flow/eco_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_report.log
 
 route: $(FLOW_DIR)/5_3_eco.odb
 

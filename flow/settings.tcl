@@ -75,7 +75,23 @@ set max_chain_length 500
 # PLACEMENT
 set place_density 0.62
 
+# CLOCK TREE
+# Macro clock pins lead the registers' mean arrival at SS. The tap delay is a
+# BUFx4 with a macro's clock pins, and the wire delay is for M5 at SS.
+set macro_clock_lead 50.0       ;# ps
+set macro_tap_distance 80.0     ;# um
+set macro_tap_tolerance 15.0    ;# ps
+set macro_tap_delay 25.0        ;# ps
+set macro_tap_wire_delay 0.3    ;# ps/um
+
 # ROUTING
+# Design repair keeps slew and capacitance this share under their limits ahead of
+# detailed routing, whose wires the estimates undercount, and the ECO on the
+# extracted wires keeps a smaller one. Hold keeps a few picoseconds for the
+# block's instance in the chip.
+set route_slew_margin 15        ;# percent
+set eco_slew_margin 5           ;# percent
+set eco_hold_margin 5           ;# ps
 set signal_layers {M2 M7}  ;# lowest and highest
 set supply_pin_layers {M8 M9}
 

@@ -228,10 +228,12 @@ foreach clock {clk apb_pclk} {
 
     set sinks [dict create]
     set registers [dict create]
+    set gate_pins [dict create]
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
         if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
         dict set sinks [get_full_name $pin] [arrival $pin]
         dict set registers [get_full_name $pin] [dict get $sinks [get_full_name $pin]]
+        if {[string match ICG* [get_property [$pin instance] ref_name]]} { dict set gate_pins [get_full_name $pin] 1 }
     }
     foreach pin $macro_pins {
         if {$clock in [lmap found [get_property $pin clocks] { get_name $found }]} {
@@ -254,6 +256,38 @@ foreach clock {clk apb_pclk} {
         [format "min %.1f, mean %.1f, max %.1f ps (%s), %d register and %d macro clock pins" \
             [tcl::mathfunc::min {*}$times] $mean $latest $latest_pin [dict size $registers] [expr {[dict size $sinks] - [dict size $registers]}]] \
         $bar [expr {$bar eq "no bar" || $latest <= 500.0}]
+
+    # SPREAD AND MACRO LEAD
+    # Clock gates are tree sinks above their branches and are left out of the
+    # spread. The macros are held against the mean of the flops.
+    if {$clock eq "clk"} {
+        set flops [dict create]
+        dict for {name time} $registers {
+            if {[dict exists $gate_pins $name]} continue
+            dict set flops $name $time
+        }
+        set flop_times [dict values $flops]
+        set flop_mean [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}]
+        set spread [expr {[tcl::mathfunc::max {*}$flop_times] - [tcl::mathfunc::min {*}$flop_times]}]
+        set bar [expr {$corner eq "SS" ? "at most 100 ps" : "no bar"}]
+        figure "clk register spread $corner" \
+            [format "%.1f ps over %d flops, mean %.1f ps" $spread [llength $flop_times] $flop_mean] \
+            $bar [expr {$bar eq "no bar" || $spread <= 100.0}]
+        set leads {}
+        foreach pin [dict keys $sinks] {
+            if {[dict exists $registers $pin]} continue
+            lappend leads [expr {$flop_mean - [dict get $sinks $pin]}]
+        }
+        set bar [expr {$corner eq "SS" ? "25 to 75 ps" : "no bar"}]
+        if {![llength $leads]} {
+            figure "clk macro lead $corner" "not measured: no macro clock pin" $bar 0
+        } else {
+            set low [tcl::mathfunc::min {*}$leads]
+            set high [tcl::mathfunc::max {*}$leads]
+            figure "clk macro lead $corner" [format "%.1f to %.1f ps over %d macro clock pins" $low $high [llength $leads]] \
+                $bar [expr {$bar eq "no bar" || ($low >= 25.0 && $high <= 75.0)}]
+        }
+    }
 
     # Capture pins of the input paths and launch pins of the output paths
     set ports [lmap port [get_ports [dict get $port_patterns $clock]] { expr {[get_name $port] in $left_out ? [continue] : $port} }]
