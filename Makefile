@@ -64,14 +64,16 @@ early: $(FLOW_DIR)/3_place.odb
 # Every own check runs on the routed database even when an earlier one fails,
 # and the target fails at the end if any did.
 FINAL_DB := $(FLOW_DIR)/final.odb
+SIGNOFF_ARGS ?=
 
 signoff: final views
 	@status=0; \
-	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FINAL_DB) SCAN_REPORT=$(FLOW_DIR)/reports/scan_chains_ordered.txt || status=1; \
 	$(MAKE) --no-print-directory metrics METRICS_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory worst-paths WORST_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) --no-print-directory xsim || status=1; \
-	signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

@@ -1,11 +1,11 @@
 # CORNERS
-# Setup is repaired at SS and hold at FF with one session holding both. The
-# macros ship one view, which serves both corners.
+# Repair sees the three corners that sign-off times, SS, TT and FF, in one
+# session. The macros ship one view, which serves every corner.
 proc read_corners {} {
     global platform_dir dont_use_cells
     source $platform_dir/liberty_suppressions.tcl
-    define_corners ss ff
-    foreach {corner suffix} {ss SS ff FF} {
+    define_corners ss tt ff
+    foreach {corner suffix} {ss SS tt TT ff FF} {
         # Each library is named once, because the kit also links the RVT FF
         # library under a second release name.
         foreach vt {LVT RVT SLVT} {
@@ -22,4 +22,15 @@ proc read_corners {} {
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
     set_dont_use $dont_use_cells
+}
+
+# Worst slack over the three corners, in func and with shift held, and the
+# electrical violators, for the ECO stage's before-and-after lines.
+proc report_eco_state {label} {
+    puts [format "eco %s: func setup %.1f ps, hold %.1f ps" $label \
+        [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    set_case_analysis 1 [get_ports {scan_en test_mode}]
+    puts [format "eco %s: shift hold %.1f ps" $label [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
 }

@@ -14,15 +14,15 @@ report_tns
 
 # SETUP AND HOLD REPAIR
 # The port budgets now count from the tree's mean arrival. Hold keeps a margin
-# for the detailed router's longer wires at FF.
+# for the detailed router's longer wires, and the routed ECO mends the rest.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 10
 
 # Shift paths between scan flops get their own hold repair with scan_en and
 # test_mode held as in shift. Setup is not judged here, because func.sdc clocks
 # them at the function period.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # LEGALIZATION

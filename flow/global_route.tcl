@@ -18,15 +18,18 @@ report_tns
 
 # REPAIR ON ROUTED ESTIMATES
 # Shift paths get their hold repair with scan_en and test_mode held as in shift.
-global_route -start_incremental
-repair_design
+# The route is made again from scratch after repair: the incremental router
+# stopped in the hold repair with an edge usage of 65535 (GRT-0228).
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
+check_placement -verbose
+pin_access
+global_route -congestion_report_file $flow_dir/reports/congestion_repair.rpt -verbose
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 30

@@ -10,7 +10,7 @@ metrics:
 # WORST PATHS
 # The database is no prerequisite, so that this target never starts the flow.
 WORST_DB ?= $(FLOW_DIR)/final.odb
-WORST_SPEF ?= $(dir $(WORST_DB))5_2_route.spef
+WORST_SPEF ?= $(dir $(WORST_DB))5_3_eco.spef
 WORST_DIR ?= $(BUILD)/worst_paths
 
 worst-paths:
