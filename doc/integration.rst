@@ -116,23 +116,26 @@ only at the north and south edges would drop about 13 mV (1.9%) along its
 own length (estimate). Fed at points at most 21.6 um apart along each strap,
 the drop in M9 is about 0.5 mV.
 
-Static drops add from the bumps to the cells, so the 3% limit per rail is
-shared between the chip and the block.
+The block's limit is 3% per rail at TT, from its M9 pins to the cells, and
+the chip grid's drop to those pins comes on top of it. The chip team budgets
+its own grid with the figures below.
 
-===========================================  =========  ===================
-part                                         share      estimate
-===========================================  =========  ===================
-chip grid and bumps to the block's M9 pins   2.0%       chip's own
-block, from its M9 pins to the cells         1.0%       0.44% (3.1 mV)
-total per rail, at 0.7 V                     3.0%
-===========================================  =========  ===================
+=======================================  ==============================================
+item                                     value
+=======================================  ==============================================
+power on the workload, TT                73.8 mW (62.0 mW in the macros, estimate)
+current per rail at 0.7 V                about 105 mA
+feed assumed                             every M9 pin shape of the rail, as a source
+static drop, ``VDD``                     2.56% (run record r08)
+static drop, ``VSS``                     2.64%, 18.5 mV (run record r08)
+worst point                              west edge of vote bank 0
+=======================================  ==============================================
 
-The block was first estimated at 43 mW at the typical corner. The workload
-run on the routed netlist gives 73.8 mW at TT (62.0 mW in the macros, from
-their Liberty and the stated macro power, so an estimate), which is about
-105 mA per rail at 0.7 V. Fed only at its own M9 pin shapes, the block's
-drop is 2.6% (run record r08), more than the 1.0% in the table, so the chip
-grid must feed the block's M9 straps along their length.
+The macro power comes from typical-only views, so the current and the drop
+are estimates. The drop was measured with the whole length of each M9 strap
+as a source. A chip grid that reaches the straps only at their ends adds the
+strap's own drop along its length, about 1.9% (estimate), so the chip grid
+should feed the straps along their length.
 
 Hand-off views
 --------------
