@@ -22,16 +22,20 @@ SIM_DIR := $(BUILD)/sim
 RTL := $(sort $(wildcard rtl/*.v))
 MODELS := $(sort $(wildcard tb/models/*.v))
 BENCH := $(sort $(wildcard tb/*.sv))
-TESTS ?= workload hotbin conflicts framing overflow saturate degenerate regs reset_main reset_apb reset_cross stall
+TESTS ?= workload hotbin conflicts framing overflow saturate degenerate regs reset_main reset_apb reset_cross reset_apb_cross reset_start stall
 
 $(SIM_DIR)/Vbandicoot_aln_tb: $(RTL) $(MODELS) $(BENCH) $(wildcard tb/*.vh)
 	mkdir -p $(SIM_DIR)
 	verilator --binary --timing -Wno-fatal -j $(THREADS) -Itb -Itb/models --top-module bandicoot_aln_tb \
 	  --Mdir $(SIM_DIR) -o Vbandicoot_aln_tb $(BENCH) $(RTL) $(MODELS) >$(SIM_DIR)/build.log 2>&1
 
+# reset_start needs Verilator's random initial state, from a fixed seed.
+RANDOM_START := +verilator+rand+reset+2 +verilator+seed+7
+
 sim: $(SIM_DIR)/Vbandicoot_aln_tb
 	@pass=0; fail=0; for test in $(TESTS); do \
-	  if $(SIM_DIR)/Vbandicoot_aln_tb +test=$$test +period_ns=1 >$(SIM_DIR)/$$test.log 2>&1 && \
+	  start=""; if [ $$test = reset_start ]; then start="$(RANDOM_START)"; fi; \
+	  if $(SIM_DIR)/Vbandicoot_aln_tb +test=$$test $$start +period_ns=1 >$(SIM_DIR)/$$test.log 2>&1 && \
 	     grep -qx 'BENCH PASS' $(SIM_DIR)/$$test.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$test.log; then \
 	    pass=$$((pass+1)); echo "PASS $$test $$(grep -h '^FIGURE' $(SIM_DIR)/$$test.log)"; \
 	  else fail=$$((fail+1)); echo "FAIL $$test: $$(grep -m1 'BENCH FAIL' $(SIM_DIR)/$$test.log)"; fi; done; \

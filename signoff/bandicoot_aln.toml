@@ -73,3 +73,12 @@ reason = "held by the main side while the acknowledge is high, and loaded by the
 [power]
 mode = "func"
 workload = "test=workload +pclk_period_ns=10"
+
+# RESET RUNS BEYOND THE TWELVE OF THE DESIGN DESCRIPTION
+# Sign-off runs an extra bench only in coverage and mutants, not in bench or
+# gatesim. Both runs are listed in the Makefile's TESTS as well.
+[[extra_bench]]
+top = "bandicoot_aln_tb"
+files = ["tb/bandicoot_aln_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=reset_apb_cross", "+test=reset_start +verilator+rand+reset+2 +verilator+seed+7"]

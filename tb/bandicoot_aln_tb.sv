@@ -27,7 +27,6 @@ localparam int STALL_HOLD_CYCLES = 4000;
 localparam real RESET_NS = 60.0;
 localparam int MAIN_RESET_SETTLE = 6;     // clk edges: synchronizer, output register, margin
 localparam int APB_RESET_SETTLE = 4;      // apb_pclk edges: synchronizer, output register
-localparam real POWER_ON_RESET_NS = 100.0;
 
 localparam int POSE_ALWAYS = 0;
 localparam int POSE_HOLD = 1;
@@ -137,6 +136,12 @@ logic expect_pose_valid_low = 1'b0;
 logic reported_reset_px = 1'b0;
 logic reported_reset_pose = 1'b0;
 logic reported_reset_pready = 1'b0;
+logic reported_idle_pready = 1'b0;
+
+real main_reset_fell = 0.0;
+real apb_reset_fell = 0.0;
+int main_minimum_pulses = 0;
+int apb_minimum_pulses = 0;
 
 // CASE DATA
 int case_field_count = 0;
@@ -282,6 +287,40 @@ always @(negedge apb_pclk) begin
         reported_reset_pready = 1'b1;
         fail("apb_pready high while the APB domain is in reset");
     end
+
+    // The bridge may still finish a request in the first edges of an APB
+    // reset, after the master has dropped apb_psel; at no other time.
+    if (apb_presetn && apb_pready === 1'b1 && !(apb_psel && apb_penable) && !reported_idle_pready) begin
+        reported_idle_pready = 1'b1;
+        fail("apb_pready high outside an access phase");
+    end
+end
+
+// RESET PULSE LENGTHS
+function automatic logic at_minimum(input real length);
+    return length > RESET_NS - 0.0005 && length < RESET_NS + 0.0005;
+endfunction
+
+always @(negedge rst_n)
+    main_reset_fell = $realtime;
+
+always @(posedge rst_n) begin
+    if (at_minimum($realtime - main_reset_fell))
+        main_minimum_pulses++;
+    else if ($realtime - main_reset_fell < RESET_NS)
+        fail($sformatf("main reset held %.3f ns, under the %.0f ns minimum",
+                       $realtime - main_reset_fell, RESET_NS));
+end
+
+always @(negedge apb_presetn)
+    apb_reset_fell = $realtime;
+
+always @(posedge apb_presetn) begin
+    if (at_minimum($realtime - apb_reset_fell))
+        apb_minimum_pulses++;
+    else if ($realtime - apb_reset_fell < RESET_NS)
+        fail($sformatf("APB reset held %.3f ns, under the %.0f ns minimum",
+                       $realtime - apb_reset_fell, RESET_NS));
 end
 
 // RESET PULSES
@@ -1115,7 +1154,7 @@ task automatic both_resets(input real main_delay, input real main_length,
     cross_index++;
 endtask
 
-task run_reset_cross;
+task automatic measure_access_lengths;
     phase = "undisturbed access lengths";
     reg_write(CROSS_HASH_ENTRY, 32'd0);
     @(negedge apb_pclk);
@@ -1127,6 +1166,10 @@ task run_reset_cross;
     apb_transfer(1'b0, ADDR_THRESHOLD, 32'd0, 1'b1, cross_data, cross_error, cross_aborted);
     cross_read_ns = $realtime - cross_start;
     $display("APB write %.1f ns, read %.1f ns", cross_write_ns, cross_read_ns);
+endtask
+
+task run_reset_cross;
+    measure_access_lengths();
 
     // whole apb_pclk steps, then steps of 0.7 clk periods, so the reset
     // start walks across every cycle and phase of the handshake
@@ -1170,6 +1213,326 @@ task run_reset_cross;
     check_reset_values();
 endtask
 
+// APB RESET CROSSING
+localparam logic [13:0] CROSS_SENTINEL = 14'h1000 + 14'h400 * 1 + 14'd8 * 14'h13 + 14'd4;
+localparam logic [31:0] CROSS_GATE = 32'h21;
+
+int apb_cut_writes = 0;
+int apb_cut_landed = 0;
+int apb_cut_reads = 0;
+
+task automatic apb_reset_pulse;
+    apb_presetn = 1'b0;
+    #(RESET_NS);
+    apb_presetn = 1'b1;
+endtask
+
+// Starts an access in the first apb_pclk cycle after a reset that has just
+// ended. With apb_pclk high, the setup phase waits for the falling edge,
+// which still comes before the first rising edge.
+task automatic first_cycle_read(input logic [13:0] address, output logic [31:0] data,
+                                output logic error, output logic aborted);
+    if (apb_pclk === 1'b1) @(negedge apb_pclk);
+    apb_transfer(1'b0, address, 32'd0, 1'b1, data, error, aborted);
+endtask
+
+// The sentinel word differs from every word that the cut access touches, so
+// a late acknowledge of the cut access taken for this read shows up.
+task automatic check_sentinel(input logic [31:0] expected, input real offset, input string what);
+    logic [31:0] data;
+    logic error, aborted;
+
+    first_cycle_read(CROSS_SENTINEL, data, error, aborted);
+    if (aborted)
+        fail($sformatf("first-cycle read after the APB reset at %.2f ns into a %s aborted", offset, what));
+    else if (error)
+        fail($sformatf("first-cycle read after the APB reset at %.2f ns into a %s: apb_pslverr", offset, what));
+    else if (data !== expected)
+        fail($sformatf("first-cycle read after the APB reset at %.2f ns into a %s returned 0x%08h, expected 0x%08h",
+                       offset, what, data, expected));
+endtask
+
+function automatic logic [31:0] threshold_value(input int i, input logic second);
+    return {24'd0, (second ? 8'hA0 : 8'h10) + 8'(i % 64)};
+endfunction
+
+task automatic apb_cut_write(input real offset);
+    logic [13:0] address;
+    logic [31:0] old_value, new_value, next_value, sentinel, data;
+
+    case (cross_index % 3)
+        0: address = CROSS_HASH_ENTRY;
+        1: address = CROSS_GRID_WORD;
+        default: address = ADDR_THRESHOLD;
+    endcase
+    if (address == ADDR_THRESHOLD) begin
+        old_value = threshold_value(cross_index, 1'b0);
+        new_value = threshold_value(cross_index, 1'b1);
+        next_value = threshold_value(cross_index + 7, 1'b0);
+    end else begin
+        old_value = cross_value(2 * cross_index);
+        new_value = cross_value(2 * cross_index + 1);
+        next_value = ~new_value;
+    end
+    sentinel = cross_value(7000 + cross_index);
+    reg_write(address, old_value);
+    reg_write(CROSS_SENTINEL, sentinel);
+
+    @(negedge apb_pclk);
+    fork
+        apb_transfer(1'b1, address, new_value, 1'b0, cross_data, cross_error, cross_aborted);
+        begin
+            #(pclk_period + offset);
+            apb_reset_pulse();
+            check_sentinel(sentinel, offset, "write");
+        end
+    join
+
+    reg_read(address, data);
+    if (cross_aborted) begin
+        apb_cut_writes++;
+        if (data === new_value)
+            apb_cut_landed++;
+        else if (data !== old_value)
+            fail($sformatf("write to 0x%04h cut by the APB reset at %.2f ns: the word reads 0x%08h (old 0x%08h, new 0x%08h)",
+                           address, offset, data, old_value, new_value));
+    end else if (cross_error) begin
+        fail($sformatf("write to 0x%04h with the APB reset at %.2f ns: apb_pslverr outside a main reset",
+                       address, offset));
+    end else if (data !== new_value) begin
+        fail($sformatf("write to 0x%04h completed before the APB reset at %.2f ns, but the word reads 0x%08h, expected 0x%08h",
+                       address, offset, data, new_value));
+    end
+    reg_write(address, next_value);
+    reg_expect(address, next_value, "word written after the APB reset");
+    cross_index++;
+endtask
+
+task automatic apb_cut_read(input real offset);
+    logic [13:0] address;
+    logic [31:0] value, sentinel;
+
+    if ((cross_index % 2) != 0) begin
+        address = ADDR_THRESHOLD;
+        value = threshold_value(cross_index, 1'b1);
+    end else begin
+        address = CROSS_HASH_ENTRY;
+        value = cross_value(cross_index);
+    end
+    sentinel = cross_value(8000 + cross_index);
+    reg_write(address, value);
+    reg_write(CROSS_SENTINEL, sentinel);
+
+    @(negedge apb_pclk);
+    fork
+        apb_transfer(1'b0, address, 32'd0, 1'b0, cross_data, cross_error, cross_aborted);
+        begin
+            #(pclk_period + offset);
+            apb_reset_pulse();
+            check_sentinel(sentinel, offset, "read");
+        end
+    join
+
+    if (cross_aborted)
+        apb_cut_reads++;
+    else if (cross_error)
+        fail($sformatf("read of 0x%04h with the APB reset at %.2f ns: apb_pslverr outside a main reset",
+                       address, offset));
+    else if (cross_data !== value)
+        fail($sformatf("read of 0x%04h completed before the APB reset at %.2f ns returned 0x%08h, expected 0x%08h",
+                       address, offset, cross_data, value));
+    reg_expect(address, value, "word after a read cut by the APB reset");
+    cross_index++;
+endtask
+
+// Each APB reset lasts exactly the minimum. The walk repeats the one of the
+// main reset in reset_cross; the extra 0.05 ns keeps every edge of the reset
+// off an apb_pclk edge, so the first-cycle access starts in a known phase.
+task run_reset_apb_cross;
+    measure_access_lengths();
+    reg_write(ADDR_GATE, CROSS_GATE);
+
+    phase = "APB reset across a write";
+    cross_index = 0;
+    for (int k = -1; k * pclk_period <= cross_write_ns + pclk_period; k++)
+        apb_cut_write(k * pclk_period);
+    for (int k = 0; k * 0.7 * clk_period <= cross_write_ns + 2.0 * pclk_period; k++)
+        apb_cut_write(k * 0.7 * clk_period - pclk_period + 0.05);
+
+    phase = "APB reset across a read";
+    for (int k = -1; k * pclk_period <= cross_read_ns + pclk_period; k++)
+        apb_cut_read(k * pclk_period);
+    for (int k = 0; k * 0.7 * clk_period <= cross_read_ns + 2.0 * pclk_period; k++)
+        apb_cut_read(k * 0.7 * clk_period - pclk_period + 0.05);
+
+    $display("APB resets cut %0d writes (%0d landed) and %0d reads", apb_cut_writes, apb_cut_landed,
+             apb_cut_reads);
+    if (apb_cut_landed == 0 || apb_cut_landed == apb_cut_writes)
+        fail("no offset cut a write on each side of the main side's write, so the walk missed the handshake");
+    if (apb_cut_reads == 0)
+        fail("no read was cut by the APB reset");
+
+    // The main domain saw none of these resets.
+    phase = "main domain after the APB resets";
+    reg_expect(ADDR_GATE, CROSS_GATE, "GATE");
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL");
+    reg_expect(ADDR_STATUS, 32'h1, "STATUS");
+    reg_expect(ADDR_FIELD_COUNT, 32'h0, "FIELD_COUNT");
+endtask
+
+// RESETS TOGETHER FROM A RANDOM STATE
+localparam int START_ROUNDS = 6;
+
+logic [159:0] start_state;
+logic start_sender_done;
+
+// Flop outputs before the first clock edge, while the simulator's start
+// state is still there
+initial begin
+    #0.05;
+    start_state = {pose_data, apb_prdata};
+end
+
+// Tenths of a nanosecond after a falling apb_pclk edge, plus 0.02 ns, which
+// keeps both reset edges off every clk and apb_pclk edge.
+function automatic real reset_delay(input int tenths);
+    return 0.1 * (next_random() % tenths) + 0.02;
+endfunction
+
+task automatic resets_together(input real main_delay, input real apb_delay);
+    logic [31:0] data;
+    logic error, aborted;
+
+    record_checks = 1'b0;
+    stream_abort = 1'b1;
+    fork
+        begin
+            #(main_delay);
+            rst_n = 1'b0;
+            #(RESET_NS);
+            rst_n = 1'b1;
+        end
+        begin
+            #(apb_delay);
+            apb_reset_pulse();
+        end
+    join
+    expected_count = 0;
+    received_count = 0;
+    record_checks = 1'b1;
+    expect_px_ready_low = 1'b1;
+    expect_pose_valid_low = 1'b1;
+
+    first_cycle_read(ADDR_THRESHOLD, data, error, aborted);
+    if (aborted)
+        fail("first-cycle read of THRESHOLD after both resets aborted");
+    else if (error && data !== 32'd0)
+        fail($sformatf("first-cycle read of THRESHOLD after both resets: apb_pslverr with data 0x%08h", data));
+    else if (!error && data !== 32'h80)
+        fail($sformatf("first-cycle read of THRESHOLD after both resets returned 0x%08h", data));
+endtask
+
+task automatic clean_field;
+    check_reset_values();
+    pose_policy = POSE_ALWAYS;
+    gap_mode = 1'b0;
+    expect_px_ready_low = 1'b0;
+    expect_pose_valid_low = 1'b0;
+    set_case_registers();
+    send_field(0, 1'b1);
+    end_stream();
+    wait_records(RECORD_TIMEOUT);
+    reg_expect(ADDR_FIELD_COUNT, 32'd1, "FIELD_COUNT after the clean field");
+    reg_expect(ADDR_FRAMING_ERRORS, 32'd0, "FRAMING_ERRORS after the clean field");
+endtask
+
+// Stage 0 leaves the block idle, 1 cuts a field in ingest, 2 cuts its
+// processing. The access in flight goes through its five kinds (none first).
+// Registers, accumulate, pose_ready, gaps and the reset delays are drawn at
+// random, and records of the disturbed field are not judged.
+task automatic start_round(input int round);
+    int stage, beats, delay, access;
+    real lead, main_delay, apb_delay;
+    logic [31:0] data;
+    logic error, aborted;
+
+    stage = round % 3;
+    beats = 1 + next_random() % 16383;
+    delay = next_random() % 12000;
+    access = round % 5;
+    lead = 0.1 * (next_random() % 700);
+    main_delay = reset_delay(100);
+    apb_delay = round % 2 == 0 ? main_delay : reset_delay(100);
+    phase = $sformatf("round %0d, stage %0d, access %0d, main reset at +%.2f ns, APB reset at +%.2f ns",
+                      round, stage, access, lead + main_delay, lead + apb_delay);
+    $display("%s", phase);
+
+    record_checks = 1'b0;
+    reg_write(ADDR_THRESHOLD, 32'(next_random() % 256));
+    reg_write(ADDR_GATE, 32'(next_random() % 256));
+    reg_write(ADDR_CTRL, {30'd0, next_random() % 2 == 1, stage != 0});
+    gap_mode = next_random() % 2 == 1;
+    pose_policy = next_random() % 3;
+
+    start_sender_done = 1'b0;
+    beats_in_field = 0;
+    @(negedge clk);
+    fork
+        begin
+            if (stage != 0) begin
+                send_field(0, 1'b1);
+                end_stream();
+            end
+            start_sender_done = 1'b1;
+        end
+        begin
+            if (stage == 1)
+                while (beats_in_field < beats && !start_sender_done) @(negedge clk);
+            else if (stage == 2) begin
+                while (!start_sender_done) @(negedge clk);
+                repeat (delay) @(negedge clk);
+            end
+            @(negedge apb_pclk);
+            fork
+                case (access)
+                    1: apb_transfer(1'b0, ADDR_FIELD_COUNT, 32'd0, 1'b1, data, error, aborted);
+                    2: apb_transfer(1'b1, ADDR_THRESHOLD, 32'h5A, 1'b1, data, error, aborted);
+                    3: apb_transfer(1'b1, grid_pattern_address(round), 32'h1234_5678, 1'b1, data, error, aborted);
+                    4: apb_transfer(1'b0, CROSS_HASH_ENTRY, 32'd0, 1'b1, data, error, aborted);
+                    default: ;
+                endcase
+                begin
+                    #(lead);
+                    resets_together(main_delay, apb_delay);
+                end
+            join
+        end
+    join
+    stream_abort = 1'b0;
+    end_stream();
+
+    phase = $sformatf("round %0d, clean field", round);
+    clean_field();
+endtask
+
+task run_reset_start;
+    phase = "start state";
+    if (start_state === 160'd0)
+        fail("pose_data and apb_prdata were all 0 before the first clock edge, so the start state was not random (+verilator+rand+reset+2)");
+    $display("start state seen at pose_data and apb_prdata: %h", start_state);
+
+    phase = "after the power-on reset";
+    load_case("basic");
+    expect_px_ready_low = 1'b1;
+    expect_pose_valid_low = 1'b1;
+    check_reset_values();
+    load_table();
+    clean_field();
+
+    for (int round = 0; round < START_ROUNDS; round++)
+        start_round(round);
+endtask
+
 // MAIN SEQUENCE
 int seed = 0;
 
@@ -1184,16 +1547,18 @@ initial begin
     // APB timing is not under test in the case runs, so apb_pclk runs at
     // 3.3 clk periods there to shorten the table loads.
     if (test_name == "regs" || test_name == "reset_main" || test_name == "reset_apb" ||
-        test_name == "reset_cross")
+        test_name == "reset_cross" || test_name == "reset_apb_cross" || test_name == "reset_start")
         pclk_period = 10.0;
     else
         pclk_period = 3.3 * clk_period;
     // The power run asks for the signed-off APB period.
     void'($value$plusargs("pclk_period_ns=%f", pclk_period));
 
+    // Both resets are low from time 0 and rise together after exactly the
+    // specified minimum. Every run then starts with the shortest reset that
+    // the interface allows, from whatever state the simulator gave the flops.
     phase = "power-on reset";
-    #(POWER_ON_RESET_NS);
-    @(negedge apb_pclk);
+    #(RESET_NS);
     rst_n = 1'b1;
     apb_presetn = 1'b1;
     repeat (6) @(negedge apb_pclk);
@@ -1212,11 +1577,15 @@ initial begin
     else if (test_name == "reset_main") run_reset_main();
     else if (test_name == "reset_apb") run_reset_apb();
     else if (test_name == "reset_cross") run_reset_cross();
+    else if (test_name == "reset_apb_cross") run_reset_apb_cross();
+    else if (test_name == "reset_start") run_reset_start();
     else if (test_name == "stall") run_stall();
     else fail({"unknown test '", test_name, "'"});
 
     phase = "end";
     repeat (20) @(negedge clk);
+    $display("resets held exactly %.0f ns: main %0d, APB %0d", RESET_NS, main_minimum_pulses,
+             apb_minimum_pulses);
     if (^{px_ready, pose_valid, apb_pready, apb_pslverr} === 1'bx)
         fail("unknown on px_ready, pose_valid, apb_pready or apb_pslverr at the end of the run");
     finish_run();

@@ -82,8 +82,9 @@ lock,design,bench,coverage,mutants`, and beside it the flow through placement
 `scripts/check_floorplan.tcl`. A clean clone took 24 minutes on 15 cores
 (run record r05).
 
-Other targets: `make cases` (regenerate `tests/cases`), `make sim` (the twelve
-bench runs in Verilator), `make synth`, `make floorplan`, `make place`,
+Other targets: `make cases` (regenerate `tests/cases`), `make sim` (the
+fourteen bench runs in Verilator: the twelve of the sign-off bench and two
+more reset runs), `make synth`, `make floorplan`, `make place`,
 `make cts`, `make route`, `make final` (fill, GDS and picture), `make views`
 (LEF, netlist, SPEF, Liberty at SS and FF, SDC of each mode, in
 `build/views`), `make scan-sim`, `make metrics` and `make check-floorplan`
