@@ -1,4 +1,5 @@
 read_db $::env(VIEWS_DB)
+set views $::env(VIEWS_DIR)
 
 # PHYSICAL-ONLY CELLS
 set physical_masters {}
@@ -12,4 +13,14 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 
-write_verilog -remove_cells $physical_masters $::env(VIEWS_DIR)/bandicoot_aln.v
+# LOGICAL AND PHYSICAL NETLISTS
+# The physical netlist keeps every instance of the layout with its supply
+# connections, for LVS and power checks at the chip level.
+write_verilog -remove_cells $physical_masters $views/bandicoot_aln.v
+write_verilog -include_pwr_gnd $views/bandicoot_aln_physical.v
+
+set physical 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $physical_masters} { incr physical }
+}
+puts "bandicoot_aln_physical.v: $physical physical-only instances of [llength [lsort -unique $physical_masters]] masters"

@@ -1,26 +1,31 @@
 VIEWS_DB ?= build/flow/final.odb
+VIEWS_GDS ?= $(VIEWS_DB:.odb=.gds)
 VIEWS_DIR := build/views
 VIEWS_THREADS ?= $(if $(filter 1 2 3 4,$(FLOW_THREADS)),$(FLOW_THREADS),4)
 VIEWS_RUN = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) \
   openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/,bandicoot_aln.lef bandicoot_aln.v bandicoot_aln.spef \
-  bandicoot_aln_ss.lib bandicoot_aln_ff.lib func.sdc shift.sdc)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,bandicoot_aln.gds bandicoot_aln.lef bandicoot_aln.v \
+  bandicoot_aln_physical.v bandicoot_aln.spef bandicoot_aln_ss.lib bandicoot_aln_ff.lib func.sdc shift.sdc)
 
 .PHONY: views
 
 views: $(VIEWS_DIR)/logs/check.log
 
-# ABSTRACT AND NETLIST
+# LAYOUT, ABSTRACT AND NETLISTS
+$(VIEWS_DIR)/bandicoot_aln.gds: $(VIEWS_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
 $(VIEWS_DIR)/bandicoot_aln.lef: $(VIEWS_DB) flow/views/abstract.tcl
-	@mkdir -p $(VIEWS_DIR)/logs
+	@mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/work
 	set -o pipefail; $(VIEWS_RUN) flow/views/abstract.tcl 2>&1 | tee $(VIEWS_DIR)/logs/abstract.log \
 	  || { rm -f $@; exit 1; }
 
-$(VIEWS_DIR)/bandicoot_aln.v: $(VIEWS_DB) flow/views/netlist.tcl
+$(VIEWS_DIR)/bandicoot_aln.v $(VIEWS_DIR)/bandicoot_aln_physical.v &: $(VIEWS_DB) flow/views/netlist.tcl
 	@mkdir -p $(VIEWS_DIR)/logs
 	set -o pipefail; $(VIEWS_RUN) flow/views/netlist.tcl 2>&1 | tee $(VIEWS_DIR)/logs/netlist.log \
-	  || { rm -f $@; exit 1; }
+	  || { rm -f $(VIEWS_DIR)/bandicoot_aln.v $(VIEWS_DIR)/bandicoot_aln_physical.v; exit 1; }
 
 # PARASITICS
 $(VIEWS_DIR)/bandicoot_aln.spef: $(VIEWS_DB) flow/views/parasitics.tcl
@@ -44,6 +49,7 @@ $(VIEWS_DIR)/bandicoot_aln_%.lib: $(VIEWS_DB) $(VIEWS_DIR)/bandicoot_aln.spef $(
 # CONSTRAINTS BY MODE
 $(VIEWS_DIR)/func.sdc $(VIEWS_DIR)/shift.sdc: $(VIEWS_DIR)/%.sdc: constraints/%.sdc $(VIEWS_DB) \
     $(VIEWS_DIR)/bandicoot_aln.spef flow/views/constraints.tcl flow/views/libraries.tcl
+	@mkdir -p $(VIEWS_DIR)/work
 	set -o pipefail; VIEWS_MODE=$* $(VIEWS_RUN) flow/views/constraints.tcl 2>&1 \
 	  | tee $(VIEWS_DIR)/logs/constraints_$*.log || { rm -f $@; exit 1; }
 
