@@ -6,7 +6,8 @@ VIEWS_RUN = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) \
   openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/,bandicoot_aln.gds bandicoot_aln.lef bandicoot_aln.v \
-  bandicoot_aln_physical.v bandicoot_aln.spef bandicoot_aln_ss.lib bandicoot_aln_ff.lib func.sdc shift.sdc)
+  bandicoot_aln_physical.v bandicoot_aln.spef bandicoot_aln_ss.lib bandicoot_aln_ss_early.lib \
+  bandicoot_aln_ff.lib bandicoot_aln_ff_early.lib func.sdc shift.sdc)
 
 .PHONY: views
 
@@ -35,14 +36,16 @@ $(VIEWS_DIR)/bandicoot_aln.spef: $(VIEWS_DB) flow/views/parasitics.tcl
 
 # TIMING MODELS
 # write_timing_model counts a port's driving cell into every arc, so the
-# models see the function mode without set_driving_cell.
-$(VIEWS_DIR)/func_model.sdc: constraints/func.sdc
-	@mkdir -p $(VIEWS_DIR)
-	sed '/^[[:space:]]*set_driving_cell/d' $< >$@
-	! grep -q set_driving_cell $@ || { rm -f $@; echo "$@ still sets a driving cell"; exit 1; }
+# models see the function mode without set_driving_cell. The output loads are
+# swept for the tables, and a load set before the sweep hides the smaller ones,
+# so set_load goes too. Each session writes the late and the early view of its corner.
+$(VIEWS_DIR)/work/func_model.sdc: constraints/func.sdc
+	@mkdir -p $(VIEWS_DIR)/work
+	sed -e '/^[[:space:]]*set_driving_cell/d' -e '/^[[:space:]]*set_load/d' $< >$@
+	! grep -q 'set_driving_cell\|set_load' $@ || { rm -f $@; echo "$@ still sets a driving cell or a load"; exit 1; }
 
-$(VIEWS_DIR)/bandicoot_aln_%.lib: $(VIEWS_DB) $(VIEWS_DIR)/bandicoot_aln.spef $(VIEWS_DIR)/func_model.sdc \
-    flow/views/timing_model.tcl flow/views/libraries.tcl
+$(VIEWS_DIR)/bandicoot_aln_%.lib $(VIEWS_DIR)/bandicoot_aln_%_early.lib: $(VIEWS_DB) $(VIEWS_DIR)/bandicoot_aln.spef \
+    $(VIEWS_DIR)/work/func_model.sdc flow/views/timing_model.tcl flow/views/libraries.tcl
 	set -o pipefail; VIEWS_CORNER=$* $(VIEWS_RUN) flow/views/timing_model.tcl 2>&1 \
 	  | tee $(VIEWS_DIR)/logs/timing_model_$*.log || { rm -f $@; exit 1; }
 
