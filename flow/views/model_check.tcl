@@ -73,7 +73,8 @@ proc clock_ports {} {
 if {$side eq "flat"} {
     # FLAT RUN
     # The routed block with its parasitics and the delivered SDC of the function
-    # mode, which is the committed one with its reference pins resolved.
+    # mode, which is the committed one with its reference pins resolved, less
+    # the drivers of the clock ports.
     read_db $::env(VIEWS_DB)
     foreach lib [corner_libraries [string toupper $corner]] {
         read_liberty $lib
@@ -218,10 +219,11 @@ append report "corner [string toupper $corner], $compared slacks compared, toler
 append report [format "largest difference: setup %+.2f ps, hold %+.2f ps\n" [dict get $worst max] [dict get $worst min]]
 append report "timed as synchronous inputs at the top level (top level at most flat): $synchronous\n"
 append report "reference arrivals (late, early): $reference\n"
+if {$compared == 0} { lappend failures "no port slack compared" }
 foreach failure $failures { append report "FAIL $failure\n" }
 write_text $views/work/model_check_$corner.rpt $report
 puts [join [lrange [split $report \n] end-[expr {[llength $failures] + 5}] end] \n]
 
 if {[llength $failures]} {
-    error "[llength $failures] port slacks of the [string toupper $corner] model differ from the flat run beyond $tolerance ps"
+    error "[llength $failures] failures in comparing the [string toupper $corner] views with the flat run (tolerance $tolerance ps)"
 }

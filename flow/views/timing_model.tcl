@@ -24,7 +24,7 @@ close $channel
 # MEASURED ARCS
 # write_timing_model leaves the timing derates out of the setup and hold arcs,
 # takes the clock-to-output delays from the late paths only and leaves out the
-# wire to the pin. That made a top-level run optimistic by about 20 ps in setup
+# wire to the pin. That made a top-level run optimistic by 20 to 30 ps in setup
 # and hold at the inputs, and hold at the chip optimistic by the derate and by
 # any shorter path to an output. The arcs are measured in this session instead,
 # and only the form of the model is kept.

@@ -72,6 +72,6 @@ $(VIEWS_DIR)/logs/model_check_%.log: $(VIEWS_DB) $(VIEWS_DIR)/bandicoot_aln.spef
 	mv $@.new $@
 
 # CHECK
-$(VIEWS_DIR)/logs/check.log: $(VIEW_FILES) flow/views/check.tcl
+$(VIEWS_DIR)/logs/check.log: $(VIEW_FILES) flow/views/check.tcl flow/views/gds_cells.py
 	set -o pipefail; $(VIEWS_RUN) flow/views/check.tcl 2>&1 | tee $@.new
 	mv $@.new $@
