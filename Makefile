@@ -61,12 +61,13 @@ include tb/scan/scan.mk
 early: $(FLOW_DIR)/3_place.odb
 	signoff run $(CONFIG) --early $< -j $(THREADS) --out $(BUILD)/signoff_early
 
-# Every own check runs on the routed database even when an earlier one fails,
-# and the target fails at the end if any did.
+# The views and every own check run on the routed database even when an earlier
+# one fails, and the target fails at the end if any did.
 FINAL_DB := $(FLOW_DIR)/final.odb
 
-signoff: final views
+signoff: final
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) --no-print-directory metrics METRICS_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB) || status=1; \

@@ -21,10 +21,15 @@ south  APB (``apb_*``), ``test_mode``, ``scan_en``,     139    M5
 north  ``clk``, ``rst_n`` at the centre                 2      M5
 =====  ===============================================  =====  =====
 
-The south pins lie only between the south macros. Signal routing inside the
-block uses M2 to M7 (M1 only inside the cells), and M8 and M9 carry its
-supply, so the LEF blocks every layer over the block and no top-level signal
-can cross it.
+The south pins are spread along the south edge. 33 of them lie in front of
+vote bank 2 and 3 in front of hash bank 3, against the specification's pin
+table, which places them between the macros (open item). Signal routing
+inside the block uses M2 to M7 (M1 only inside the cells), and M8 and M9
+carry its supply. The LEF therefore blocks M1 to M7 over the block, and on
+M8 and M9 it holds only the supply straps, which are the block's supply
+pins. Chip signals over the block on M8 or M9 would couple into the block's
+wiring without being in its parasitics, so the chip should place a routing
+blockage for signals over the block on these two layers.
 
 Clocks
 ------
@@ -137,31 +142,135 @@ grid must feed the block's M9 straps along their length.
 Hand-off views
 --------------
 
-The views are built from the routed block by ``make views`` and the GDS by
-``make final``. Each Liberty view is written in a session with only its
-corner loaded, from the function mode's SDC without ``set_driving_cell``, so
-that no port driver is counted into the arcs. The SDC of each mode is written
-as read with the tree built, so its port delays name the reference register
-nearest the mean clock arrival and need none of the sign-off procedures.
+``make views`` builds the hand-off set into ``build/views`` from the routed
+database (``VIEWS_DB``, ``build/flow/final.odb`` by default) and the GDS
+beside it, with the scripts in ``flow/views``, and checks it. Intermediate
+files stay in ``build/views/work`` and the logs in ``build/views/logs``.
 
-==========  ====================  ==============================================
-view        corner or mode        notes
-==========  ====================  ==============================================
-GDS         all                   the four ``fakeregfile_128x64`` macros have no
-                                  layout in the kit and are empty cells
-LEF         all                   outline, pins, obstructions, supply pins on M8
-                                  and M9
-Liberty     SS (0.63 V, 100 C)    timing model with the clock insertion delay,
-                                  one corner written per session
-Liberty     FF                    as above, for hold at the chip level
-netlist     all                   Verilog with scan, kit cells and macros
-SPEF        one RC corner         parasitics of the routed block (the kit has one
-                                  set of extraction rules)
-SDC         func, shift           the block's constraints in each mode
-==========  ====================  ==============================================
+================  ==================  ==============================  ======================  ===========
+view              corner or mode      file                            built by                checksum
+================  ==================  ==============================  ======================  ===========
+layout            all                 ``bandicoot_aln.gds``           ``make final``, copied  release run
+abstract          all                 ``bandicoot_aln.lef``           ``abstract.tcl``        release run
+timing, late      SS (0.63 V, 100 C)  ``bandicoot_aln_ss.lib``        ``timing_model.tcl``    release run
+timing, early     SS                  ``bandicoot_aln_ss_early.lib``  ``timing_model.tcl``    release run
+timing, late      FF (0.77 V, 0 C)    ``bandicoot_aln_ff.lib``        ``timing_model.tcl``    release run
+timing, early     FF                  ``bandicoot_aln_ff_early.lib``  ``timing_model.tcl``    release run
+netlist           all                 ``bandicoot_aln.v``             ``netlist.tcl``         release run
+physical netlist  all                 ``bandicoot_aln_physical.v``    ``netlist.tcl``         release run
+parasitics        one RC corner       ``bandicoot_aln.spef``          ``parasitics.tcl``      release run
+constraints       func                ``func.sdc``                    ``constraints.tcl``     release run
+constraints       shift               ``shift.sdc``                   ``constraints.tcl``     release run
+================  ==================  ==============================  ======================  ===========
+
+The checksum column holds the SHA-256 of each file as the release run
+delivers it. Until that run it names no value, and a file with another sum
+is not the delivered one.
+
+Layout and abstract. The GDS has the block as its one top cell over the die.
+The ten SRAM macros are empty cells in it, because the kit has no layout for
+any of them, so the chip's stream must merge the memories' own layouts. The
+LEF gives the outline as its size and the pins at the places of the pin table
+in the Bandicoot-ALN specification, section Pins. It obstructs M1 to M7 over
+the whole block but for an opening of one track around each signal pin, so
+that the chip reaches the pins from outside. M8 and M9 hold only the supply
+straps, which are the ``VDD`` and ``VSS`` pins (1.6 um wide, one strap of
+each net every 21.6 um), and carry no obstruction.
+
+Netlists. ``bandicoot_aln.v`` holds the logic with scan and the ten macros,
+for simulation and for timing with the SPEF. ``bandicoot_aln_physical.v``
+holds every instance of the layout, fill, taps and decaps included, with its
+supply connections, for LVS and power checks at the chip level.
+
+Timing views. Each corner is written in a session of its own with only that
+corner's libraries and the block's SPEF, from the function mode without
+``set_driving_cell`` and ``set_load``. ``write_timing_model`` gives the form
+of the model, and every arc is then measured on the routed block in the same
+session, because the tool's own arcs left the timing derates out of setup and
+hold and took the clock-to-output delays from the late paths only. With the
+tool's arcs at SS, the top-level slacks of the inputs came out up to 29 ps
+better than the flat run in setup and up to 28 ps in hold, and the delay of
+``pose_valid`` into 5 fF stood about 60 ps above its earliest arrival in the
+flat run, which a hold check at the chip would have taken. The views give:
+
+- ``VDD`` and ``VSS`` as ``pg_pin`` at the voltage of the kit's libraries of
+  the corner (0.63 V at SS, 0.77 V at FF), with the operating conditions of
+  those libraries, and every signal pin names them as its related supplies;
+- the outline (28,022.76 um2) as the area;
+- each pin's own capacitance, without the 5 fF port load of the block's SDC,
+  which the first views had added to every pin;
+- the clock insertion delay of ``clk`` and ``apb_pclk`` as minimum and maximum
+  clock tree path arcs;
+- setup and hold of each input against its clock, as tables over the slew at
+  the pin (5 to 160 ps), measured with no external delay and no clock
+  uncertainty, with the block's OCV derates and the 10% derate of the SRAM
+  macros;
+- the clock-to-output delay and slew of each output as tables over its load
+  (1.44 to 92.16 fF), the latest arrival in the late view and the earliest in
+  the early view.
+
+The late and the early view of a corner differ only in the clock-to-output
+tables. Setup is checked with the late view and hold with the early one
+(``read_liberty -max`` and ``read_liberty -min`` in OpenSTA). A flow that
+takes one library per corner must use the early view for its hold checks,
+since the late view is optimistic there.
+
+The arcs take a sharp edge at ``clk`` and ``apb_pclk``. The chip's own timing
+counts its driver's delay into the clock pin, but not a slower first stage
+inside the block under a slow edge. The block's SDC drives every input,
+the clocks included, from a ``BUFx2_ASAP7_75t_L``. At SS that puts the mean
+``clk`` arrival 67 ps later than a sharp edge does (401.9 against 334.6 ps,
+late), so the chip's clock tree should reach both clock pins with a sharp
+edge from a strong buffer.
+
+``rst_n`` and ``apb_presetn`` are bounded in the block by ``set_max_delay``
+with ``-ignore_clock_latency``, which a Liberty arc cannot carry. Their
+views keep the scalar setup arcs of ``write_timing_model``, which count the
+block's clock latency. At the chip level they are timed as synchronous
+inputs against these arcs with their budgets (section Port budgets). The
+block's own bound must not be carried over onto the view, because the arc
+already holds the latency that the bound leaves out, and the check would be
+optimistic by the insertion delay.
+
+Check of the timing views. For each corner a top-level run compares the
+views with the flat block (``flow/views/model_check.tcl``). The flat run reads
+``final.odb`` with the views' SPEF, the corner's libraries and the delivered
+``func.sdc``, and records the worst setup and hold slack of every signal port.
+The top-level run reads the LEF, the late and the early view of the corner
+and a top cell whose only instance is the block with its ports, and applies
+the same SDC with its port delays moved from the reference register to the
+clock edge at the pin (the reference register's late arrival for the maximum
+delays and its early arrival for the minimum) and without the derates, which
+the views hold. Both runs take a sharp edge at the clock pins. A port slack
+may differ by at most 5 ps (``VIEWS_SLACK_TOLERANCE`` in the views rules),
+and the run fails beyond it, or where one run finds a path and the other
+none. The two reset inputs, timed as synchronous at the top level, must come
+out no better than in the flat run.
+
+On the routed database of run record r08 (views run by hand):
+
+======  ===========  ==================  ==================  ==========================
+corner  slacks       largest difference  largest difference  ``rst_n``, ``apb_presetn``
+        compared     in setup            in hold             (top level less flat)
+======  ===========  ==================  ==================  ==========================
+SS      660          +1.38 ps            -1.18 ps            -205.45 ps, -231.38 ps
+FF      660          +1.25 ps            -1.20 ps            -333.44 ps, -260.72 ps
+======  ===========  ==================  ==================  ==========================
+
+A positive difference is a top-level slack above the flat one. The budgets
+of section Port budgets count from the mean clock arrival at the block's
+registers. After a sharp edge at the pin it lies at 334.6 ps (late) and
+289.8 ps (early) for ``clk`` and at 60.7 ps and 51.7 ps for ``apb_pclk`` at
+SS, and at 205.5 ps, 179.2 ps, 37.1 ps and 31.9 ps at FF. A chip run that
+applies the budgets at the block's pins counts them from these arrivals.
+
+Constraints. The SDC of each mode is the committed one as read with the tree
+built, so its port delays name the reference register nearest the mean clock
+arrival and need none of the sign-off procedures. It names no supply port
+and no file path.
 
 The SRAM macros have a typical view only. Inside the block they are timed
-with a 10% derate, and the Liberty views of the block include it.
+with a 10% derate, and the timing views of the block include it.
 
 Loading the table and running fields
 ------------------------------------
@@ -198,8 +307,14 @@ Open items
 - On the routed block the ``clk`` insertion delay is 239 to 470 ps at SS and
   132 to 272 ps at FF, and the port registers lie within 28.6 ps of the mean
   arrival. The IR-drop figures in the specification are estimates.
-- The Liberty views list ``VDD`` and ``VSS`` as plain input pins, give the
-  cell area (not the outline) as the area, and the written SDC of each mode
-  keeps the committed file's ``set_load`` on the supply ports.
+- 36 south pins lie in front of the south macros (33 at vote bank 2, 3 at
+  hash bank 3), where the pin table of the specification puts them between
+  the macros, so the check of the views fails. Placement confines the south
+  pins only to the edge. Either the pins are placed again between the macros,
+  which reruns the flow from the floorplan, or the pin table follows the
+  layout.
+- The hand-off views were built and checked script by script on a copy of
+  the routed database of run record r08, not yet by one ``make views``, and
+  their checksums come with the release run.
 - ``STATUS.idle`` rises only after its terms have held for 16 cycles, which
   covers the end-of-field marker travelling from the extractor into a list.

@@ -151,3 +151,37 @@ to a wrong flop, on a stitch report one flop short and on a tied SE, and
 passed on the placed database in about four minutes. ``metrics`` failed on
 the placed database (no tree), on a copy with 34,870 cells swapped to SLVT
 and with a corner's Liberty missing.
+
+Hand-off views
+--------------
+
+``make views`` ends with two checks of its own, and each fails when a view
+is missing or cannot be read. ``flow/views/check.tcl`` reads every view back
+against the routed database:
+
+- the LEF's size, its pins by edge and layer as the pin table of the
+  specification and at the database's places, the south pins between the
+  south macros, the supply straps on M8 and M9 (1.6 um wide at 21.6 um) and
+  obstructions over M1 to M7 that leave open only the signal pins;
+- the ports, macros and instance counts of both netlists and the nets of
+  the SPEF;
+- the clocks, port delays, supply ports and file paths of each SDC;
+- the ports, supply pins, voltages, area, pin capacitances and clock
+  insertion arcs of the four Liberty views, SS against FF and early against
+  late;
+- the top cell, outline and empty cells of the GDS.
+
+``flow/views/model_check.tcl`` times the Liberty views of each corner under
+a top cell and compares every port slack with the flat block (Bandicoot-ALN
+integration notes, section Hand-off views).
+
+On the views of the first complete pass (r08), with the files they lacked
+taken from the new views, ``check.tcl`` reported 41 failures: the LEF
+covered every signal pin and the supply straps, both SDC files named the
+supply ports, and both Liberty views had ``VDD`` and ``VSS`` as plain pins,
+the cell area and no supply pins named on the signal pins. The model check
+failed on the SS view as ``write_timing_model`` wrote it, with 612 of 660
+port slacks beyond 5 ps. On the new views of the r08 database both model
+checks pass, and ``check.tcl`` passes all but one check. 36 south pins lie
+in front of the south macros, which stands as a listed miss (Bandicoot-ALN
+integration notes, section Open items).

@@ -85,8 +85,10 @@ lock,design,bench,coverage,mutants`, and beside it the flow through placement
 Other targets: `make cases` (regenerate `tests/cases`), `make sim` (the twelve
 bench runs in Verilator), `make synth`, `make floorplan`, `make place`,
 `make cts`, `make route`, `make final` (fill, GDS and picture), `make views`
-(LEF, netlist, SPEF, Liberty at SS and FF, SDC of each mode, in
-`build/views`), `make scan-sim`, `make metrics` and `make check-floorplan`
+(GDS, LEF, netlists with and without physical cells, SPEF, late and early
+Liberty at SS and FF, SDC of each mode, in `build/views`, each checked, and
+the Liberty views compared with the flat block at both corners),
+`make scan-sim`, `make metrics` and `make check-floorplan`
 (each on the database in `SCAN_DB`, `METRICS_DB` or `CHECK_DB`), and
 `make signoff`, which builds everything from a clean checkout to GDS and the
 views, runs the three own checks on the routed database, `make xsim` and the
@@ -117,5 +119,9 @@ and cause. Beyond them:
   1,167 in a row; the verification plan explains the geometric bound.
 - The mutants of the current draw that survive change no port behaviour
   (verification plan).
+- 36 south pins lie in front of vote bank 2 and hash bank 3, where the
+  specification's pin table puts them between the macros, so the check of
+  `make views` fails on the LEF (Bandicoot-ALN integration notes, section Open
+  items).
 - The SRAM macros have typical views only, so paths through them, and the
   power and IR figures, are estimates.
