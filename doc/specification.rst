@@ -483,16 +483,16 @@ before the tree is built.
 
 The targets for the built tree, at SS with the placed block's estimates, are:
 
-======================================  =================================
-figure                                  target
-======================================  =================================
-``clk`` insertion delay at SS           at most 500 ps, registers and macros
-register arrivals, gated and free       within 100 ps of each other
-macro clock pins                        50 ps before the registers' mean,
-                                        within 25 ps
-port registers against the mean arrival within 30 ps, at SS and at FF
-``apb_pclk`` insertion delay            no target (10 ns period)
-======================================  =================================
+=========================================  ====================================
+figure                                     target
+=========================================  ====================================
+``clk`` insertion delay at SS              at most 500 ps, registers and macros
+register arrivals, gated and free          within 100 ps of each other
+macro clock pins                           50 ps before the registers' mean,
+                                           within 25 ps
+port registers against the mean arrival    within 30 ps, at SS and at FF
+``apb_pclk`` insertion delay               no target (10 ns period)
+=========================================  ====================================
 
 The register spread is what the tree builder reaches with clustering by
 location, and the gated branches, one gate deeper, sit about 20 ps later than
