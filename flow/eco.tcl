@@ -84,13 +84,29 @@ foreach name [dict keys $changed_nets] {
 global_route -end_incremental
 
 if {[llength $added] + [llength $resized] + $removed > 0} {
-    # The routed database carries no access points for the pins of untouched
-    # cells, and a changed net that reaches one stopped the router (DRT-1231 on
-    # a scan enable pin). Pin access is computed again for every cell first.
+    # The router can stop on a pin of an untouched cell that has a single
+    # access point, which it then judges against the net's own routed wire
+    # (DRT-1231). The error names only its code, so the pin is read from the
+    # stage's log, and that net is routed anew.
     set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
-    pin_access
     set route_args [list -output_drc $flow_dir/reports/eco_drc.rpt -verbose 1]
-    detailed_route {*}$route_args
+    set rerouted {}
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route {*}$route_args} message]} break
+        set pin_name ""
+        if {[file exists $flow_dir/logs/5_3_eco.log]} {
+            set log [open $flow_dir/logs/5_3_eco.log]
+            foreach {match name} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
+                set pin_name $name
+            }
+            close $log
+        }
+        if {$attempt == 4 || $pin_name eq "" || $pin_name in $rerouted} { error $message }
+        lappend rerouted $pin_name
+        set net [[$block findITerm $pin_name] getNet]
+        puts "eco: no access point on $pin_name, routing [$net getName] anew"
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
     if {[check_antennas]} {
         repair_antennas -ratio_margin 30
         detailed_route {*}$route_args
