@@ -114,7 +114,16 @@ stood 50 um away::
     [ERROR DRT-1231] Pin keypoint_extract.store\[39\]\[13\]$_DFFE_PP_/SE does not have access point
 
 So a neighbour's move was not the cause. ``pin_access`` alone on the same
-routed database found access for every pin. The stage therefore computes pin
-access again after legalization and before detailed routing, and removes the
-wires of each net that an added or resized cell touches. The result of that
-trial is in the closing run's record.
+routed database found access for every pin, and this SE pin has exactly one
+access point. A second trial computed pin access again before the route, and
+stopped on the same pin after 25 minutes::
+
+    Completing 90% with 186 violations.
+    [ERROR DRT-1231] Pin keypoint_extract.store\[39\]\[13\]$_DFFE_PP_/SE does not have access point
+
+In r08 the route passed the pin once that pin's net had been routed anew,
+so the router rejects the single access point against the net's own routed
+wire. The stage now reads the pin from its log, removes that net's wires and
+routes again, at most three times, each time for a pin not seen before. The
+root cause inside the router was not found, and the retry costs a whole
+detailed-route iteration over the block.
