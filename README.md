@@ -85,18 +85,22 @@ lock,design,bench,coverage,mutants`, and beside it the flow through placement
 Other targets: `make cases` (regenerate `tests/cases`), `make sim` (the
 fourteen bench runs in Verilator: the twelve of the sign-off bench and two
 more reset runs), `make synth`, `make floorplan`, `make place`,
-`make cts`, `make route`, `make final` (fill, GDS and picture), `make views`
-(GDS, LEF, netlists with and without physical cells, SPEF, late and early
-Liberty at SS and FF, SDC of each mode, in `build/views`, each checked, and
-the Liberty views compared with the flat block at both corners),
-`make scan-sim`, `make metrics` and `make check-floorplan`
-(each on the database in `SCAN_DB`, `METRICS_DB` or `CHECK_DB`), and
-`make signoff`, which builds everything from a clean checkout to GDS and the
-views, runs the three own checks on the routed database, `make xsim` and the
-whole `signoff run`. Results go to `build/`, which a clean checkout does not
-have. Each flow stage writes its own database and reruns only when the
-content of its inputs changes. The ECO stage on the routed database reports
-its misses and repairs them only with `ECO_REPAIR=1` (run record r08).
+`make cts`, `make route` (global and detailed route and the ECO stage),
+`make final` (fill, GDS and picture), `make views` (GDS, LEF, netlists with
+and without physical cells, SPEF, late and early Liberty at SS and FF, SDC of
+each mode, in `build/views`, each checked, and the Liberty views compared
+with the flat block at both corners), and the own checks on a database:
+`make scan-sim`, `make metrics`, `make check-floorplan` and
+`make worst-paths` (on the database in `SCAN_DB`, `METRICS_DB`, `CHECK_DB`
+or `WORST_DB`). `make signoff` builds everything from a clean checkout to
+GDS, then the views, the four own checks on the routed database,
+`make xsim` and the whole `signoff run` (`SIGNOFF_ARGS=--record` records its
+figures). Results go to `build/`, which a clean checkout does not have. Each
+flow stage writes its own database and reruns only when the content of its
+inputs changes. The ECO stage runs every time: it repairs what remains on
+the extracted wires at SS, TT and FF, routes only the changed nets, and
+writes what it changed to `build/flow/reports/eco_changes.txt` and the slack
+before and after to its logs.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys,
