@@ -18,6 +18,7 @@ r05     8668f54  detailed placement  +88.9     0         ,           0.10      ,
 r06     ed8e7b2  clock tree          -67.9     -4,181    -96.4 (SS)  ,         ,    ,
 r07     5dc30cf  global route        -1.7      -2.6      +6.9        0         ,    15,725 cells
 r08     497ca67  GDS, sign-off       +21.6     0         +1.8        0         0    10,947 cells
+r09     0ed2bf3  global route        +7.1      0         +2.3        0         ,    15,216 design
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 
 A comma marks a figure that the stage does not give.
