@@ -4,7 +4,8 @@ Run records
 Each row is a run that decided something. Slack is at SS in ``func``; hold
 is at FF. Records are the files beside this one. From r08 on, slack is
 sign-off's, and the area column of r08 is sign-off's cell area without fill
-and taps. ``signoff.csv`` holds the figures of the last whole sign-off run.
+and taps. r09 gives the flow's own figures at global route, worst over SS,
+TT and FF, and the design area that the flow reports. ``signoff.csv`` holds the figures of the last whole sign-off run.
 
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 record  commit   stage reached       WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)
