@@ -4,8 +4,9 @@ Run records
 Each row is a run that decided something. Slack is at SS in ``func``; hold
 is at FF. Records are the files beside this one. From r08 on, slack is
 sign-off's, and the area column of r08 is sign-off's cell area without fill
-and taps. r09 gives the flow's own figures at global route, worst over SS,
-TT and FF, and the design area that the flow reports. ``signoff.csv`` holds the figures of the last whole sign-off run.
+and taps. r09 and r10 give the flow's own figures (r09 at global route, r10 after the
+routed ECO), worst over SS, TT and FF, and the design area that the flow
+reports. ``signoff.csv`` holds the figures of the last whole sign-off run.
 
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 record  commit   stage reached       WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)
@@ -20,6 +21,7 @@ r06     ed8e7b2  clock tree          -67.9     -4,181    -96.4 (SS)  ,         ,
 r07     5dc30cf  global route        -1.7      -2.6      +6.9        0         ,    15,725 cells
 r08     497ca67  GDS, sign-off       +21.6     0         +1.8        0         0    10,947 cells
 r09     0ed2bf3  global route        +7.1      0         +2.3        0         ,    15,216 design
+r10     6638a24  ECO, GDS            +28.5     0         +5.1        0         0    15,216 design
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 
 A comma marks a figure that the stage does not give.

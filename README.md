@@ -11,20 +11,19 @@ emits a 128-bit pose record per field. It is one flat ASAP7 hard macro, top
 
 ![routed layout](doc/bandicoot_aln_routed.png)
 
-The picture is the routed and filled database of `make final` (drawn by
+The picture is the routed and filled database of `make final` in run r10 (drawn by
 `flow/image.tcl`, reduced to 64 colours): keypoint lists at the west, hash
 banks and vote banks in pairs along the north and south edges, pixel pins
 west, pose pins east, APB and scan south. The placed database is
 `doc/bandicoot_aln_placed.png`.
 
-**Status: not signed off.** The first complete pass (run record r08) took
-the block from RTL to GDS with `make final` and made a whole `signoff run`
-in `func` and `shift` at SS, TT and FF on it. Routing, DRC, LVS, clocks,
-constraints, equivalence, gate-level simulation and the function checks
-pass, and power and IR drop pass in a rerun with the workload at the
-signed-off APB period. Open are a hold miss of 7.5 ps at SS on two
-scan-input paths and 14 pins over the slew limit at SS. Each stands in
-`signoff/pending` with the open items of the own checks.
+**Status: not signed off.** The closure rebuild (run record r10) took the
+block from an empty build folder to GDS with `make final` on the flow of
+commit 6638a24: 0 router violations, and after the routed ECO the flow's own
+timing at SS, TT and FF gives setup +28.5 ps, hold +5.1 ps and no pin over
+the slew limit. The whole sign-off run on that database is recorded in r10
+once it has finished; until then the last whole run is r08, and its misses
+stand in `signoff/pending`.
 The block is flat, so its flat timing is its own timing.
 
 **RTL freeze.** The RTL of commit 497ca67 is frozen, and with it the outline:
