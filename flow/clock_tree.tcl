@@ -54,6 +54,22 @@ set register_mean [expr {$arrival_sum / $arrival_count}]
 set macro_target [expr {$register_mean - $macro_clock_lead}]
 puts [format "register clock mean %.1f ps at SS, macro target %.1f ps" $register_mean $macro_target]
 
+# Only nets of the free-running tree qualify: a net below a clock gate would
+# stop the macro's clock whenever that gate closes.
+proc free_running {net} {
+    while 1 {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return 1 }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return 0 }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+}
+
 set taps {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -61,6 +77,7 @@ foreach net [$block getNets] {
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![free_running $net]} continue
     set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
     lappend taps [list $net $inst $arrival]
 }
