@@ -148,18 +148,18 @@ Worst paths at SS in ``func`` (``make worst-paths``)::
 The macro read data gained from the lead (r08 +22.5 ps, now +130.3 ps), and
 the vote loop gave some up (r08 +111.0 ps, now +74.0 ps).
 
-=============================  ===========  ===========
-figure                         r08          r10
-=============================  ===========  ===========
-tree-stage hold buffers        8,518        1,407
-standard cells after the tree  ,            72,617 (placed)
-setup, SS, func (sign-off)     +21.6 ps     not read
-hold, SS (sign-off)            -7.5 ps      -5.8 ps
-hold, TT (sign-off)            -0.2 ps      passes
-pins over the slew limit, SS   14           0
-wire                           413 mm       410 mm
-vias                           812,705      773,819
-=============================  ===========  ===========
+==============================  ===========  ============================
+figure                          r08          r10
+==============================  ===========  ============================
+tree-stage hold buffers         8,518        1,407
+standard cells after the tree   ,            72,617 (placed)
+setup, SS, func                 +21.6 ps     +28.5 ps (make worst-paths)
+hold, SS (sign-off)             -7.5 ps      -5.8 ps
+hold, TT (sign-off)             -0.2 ps      passes
+pins over the slew limit, SS    14           0
+wire                            413 mm       410 mm
+vias                            812,705      773,819
+==============================  ===========  ============================
 
 Power is not known for r10, because the workload failed on its netlist.
 
