@@ -18,12 +18,15 @@ west, pose pins east, APB and scan south. The placed database is
 `doc/bandicoot_aln_placed.png`.
 
 **Status: not signed off.** The closure rebuild (run record r10) took the
-block from an empty build folder to GDS with `make final` on the flow of
-commit 6638a24: 0 router violations, and after the routed ECO the flow's own
-timing at SS, TT and FF gives setup +28.5 ps, hold +5.1 ps and no pin over
-the slew limit. The whole sign-off run on that database is recorded in r10
-once it has finished; until then the last whole run is r08, and its misses
-stand in `signoff/pending`.
+block from an empty build folder to GDS on the flow of commit 6638a24, with
+0 router violations, and a whole `signoff run` was made on it. It failed,
+and it found a fault of the new macro clock taps: five macros were clocked
+from below a clock gate, so the equivalence check and the workload on the
+final netlist fail. The tap choice is fixed in the flow (free-running tree
+only) but not yet rebuilt. One scan-input path misses hold at SS by 5.8 ps.
+Slew, TT hold, setup, routing, LVS, crossings, clocks, constraints,
+coverage and the RTL bench pass. Each miss stands in
+`signoff/pending`.
 The block is flat, so its flat timing is its own timing.
 
 **RTL freeze.** The RTL of commit 497ca67 is frozen, and with it the outline:
@@ -35,20 +38,24 @@ changes need a reason from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, SS, func | 1.0 ns | setup met in every mode and corner (sign-off) | `signoff run`, r08 |
-| hold at FF | met | met; at SS two scan-input paths miss by 7.5 ps | `signoff run`, r08 |
-| throughput | 16,384 cycles per field | 16,384 (`FIGURE cycles_per_field`) | bench `workload`, r08 |
-| vote loop | one cycle, no exception | timed register to register, no exception | `signoff run`, r08 |
-| outline | about 1.6:1, 52% | 204.93 x 129.60 um core (1.58:1), 52.0% at the floorplan, 58.7% routed | `make floorplan`, `make metrics`, r08 |
-| cells | about 50,000 (plan), 150,000 (limit) | 72,028 synthesized, 79,774 standard cells routed | r08 |
-| SLVT share | at most 32% | 8.0% of standard cells | `make metrics`, r08 |
-| scan | full scan, chains under 500 | 26 chains, at most 468 flops, all shift a pattern | `make scan-sim`, r08 |
-| `clk` insertion delay, SS | at most 500 ps | 239 to 470 ps | `make metrics`, r08 |
-| port registers | within 30 ps of the mean | 28.6 ps at SS, 24.2 ps at FF | `make metrics`, r08 |
-| routing | no violation, M2 to M7 | 0 router violations, 0 DRC, LVS clean | `signoff run`, r08 |
-| static IR drop | 3% per rail (1% kept for the block) | 2.56% VDD, 2.64% VSS at 73.8 mW (TT) | `signoff run --only bench,power,ir`, r08 |
-| function | bench, coverage, mutants, gate level | pass | `signoff run`, r08 |
-| no unknown control output after reset | none | none in the four-state run | `make xsim` |
+| main clock, SS, func | 1.0 ns | setup met in every mode and corner, +28.5 ps at SS func | `signoff run`, `make worst-paths`, r10 |
+| hold | met at SS, TT, FF | met at TT and FF; at SS one scan-input path misses by 5.8 ps | `signoff run`, r10 |
+| vote loop | one cycle, no exception | +74.0 ps at SS, register to register, no exception | `make worst-paths`, r10 |
+| throughput | 16,384 cycles per field | 16,384 (`FIGURE cycles_per_field`, RTL) | bench `workload`, r10 |
+| function on the netlist | bench, equivalence | fails: five macro clocks below clock gates (fixed in the flow, not rebuilt) | `signoff run`, r10 |
+| hot-bin run | 2,000 consecutive four-vote cycles | 2,304, model-exact | bench `hotbin` |
+| outline | about 1.6:1, 52% | 204.93 x 129.60 um core (1.58:1), 52.0% at the floorplan, 56.8% routed | `make metrics`, r10 |
+| cells | about 50,000 planned, corrected by the first synthesis to 72,038 (REFINE_LANES = 2; 78,911 at 4, r01); at most 150,000 | 72,028 synthesized, 72,789 standard cells routed (r08: 79,774) | r01, r10 |
+| SLVT share | at most 32% | 8.7% of standard cells | `make metrics`, r10 |
+| scan | full scan, chains under 500 | 26 chains, at most 468 flops, ordered by clock leaf, all shift a pattern | `make scan-sim`, r10 |
+| `clk` insertion delay, SS | at most 500 ps | 323 to 410 ps, registers within 62.7 ps | `make metrics`, r10 |
+| macro clock lead, SS | 25 to 75 ps | 22.4 to 51.8 ps (miss) | `make metrics`, r10 |
+| tree-stage hold buffers | (specification, Clock trees) | 1,407 (r08: 8,518) | r09, r10 |
+| routing | no violation, M2 to M7 | 0 router violations, LVS clean | `signoff run`, r10 |
+| slew | 320 ps at SS | no pin over the limit | `signoff run`, r10 |
+| static IR drop | 3% per rail | 2.56% VDD, 2.64% VSS at 73.8 mW (TT); not measured on r10 | `signoff run --only bench,power,ir`, r08 |
+| function | bench, coverage, mutants | pass (RTL) | `signoff run`, r10 |
+| no unknown control output after reset | none | none in the four-state run | `make xsim`, r10 |
 
 Figures name the run record in `runs/` that made them. Commit and date are in
 that record.
@@ -110,20 +117,19 @@ Verilator, Icarus Verilog, KLayout (the GDS stream), Python 3 with NumPy.
 The rows of `signoff/pending` are the sign-off misses, each with its figure
 and cause. Beyond them:
 
-- The ECO repair round (`make route ECO_REPAIR=1`, after removing
-  `build/flow/5_3_eco.odb`, since the setting is not among the stage's
-  inputs) placed four hold buffers for the routed hold miss, but its
-  detailed route took about 15 minutes an iteration and stopped once on a pin
-  without an access point, so it was not finished in this pass (r08). The
-  slew misses need a design repair in the same round.
-- `make signoff` has not yet been run as one command from a clean checkout.
-  Its parts were run in its order on one clone (`make place`, `make final`,
-  `make views`, the three own checks and `signoff run`, r08).
+- The macro clock taps are fixed in the flow (free-running tree only) but
+  not rebuilt. With that fix the west macros land 100 ps off the lead's
+  target on the placed estimate, so the tap choice needs another look before
+  the next rebuild (run record r10).
+- Port-path hold must be repaired one corner at a time: the ECO's session
+  with SS, TT and FF loaded saw +5.1 ps where sign-off sees -5.8 ps (r10).
+- The ECO stage's detailed route works over the whole block (31 minutes for
+  eight nets), and the router's reason for DRT-1231 was not found; the stage
+  routes that pin's net anew (r09).
+- `make signoff` has not run as one command; in r10 its parts ran side by
+  side. The `--release` run and the views' checksums wait for a database
+  that passes.
 - The mutants of the current draw that survive change no port behaviour
   (verification plan).
-- 36 south pins lie in front of vote bank 2 and hash bank 3, where the
-  specification's pin table puts them between the macros, so the check of
-  `make views` fails on the LEF (Bandicoot-ALN integration notes, section Open
-  items).
 - The SRAM macros have typical views only, so paths through them, and the
   power and IR figures, are estimates.
