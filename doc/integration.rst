@@ -304,12 +304,14 @@ Open items
 ----------
 
 - The block is routed and streamed to GDS, and a whole sign-off run has been
-  made on it. It is not signed off: hold misses by 7.5 ps at SS on a scan
-  input, 14 pins exceed the slew limit at SS, and power and IR drop are being
-  measured (Bandicoot-ALN run record r08).
-- On the routed block the ``clk`` insertion delay is 239 to 470 ps at SS and
-  132 to 272 ps at FF, and the port registers lie within 28.6 ps of the mean
-  arrival. The IR-drop figures in the specification are estimates.
+  made on the closure rebuild. It is not signed off: five macros were clocked
+  from below a clock gate, which the flow now avoids but has not rebuilt, and
+  one scan-input path misses hold at SS by 5.8 ps (Bandicoot-ALN run record
+  r10). No view of that database is delivered.
+- On the routed closure rebuild the ``clk`` insertion delay at the registers
+  is 323 to 410 ps at SS and 177 to 239 ps at FF, and the port registers lie
+  within 20.6 ps of the mean arrival (run record r10). The IR-drop figures
+  are estimates.
 - 36 south pins lie in front of the south macros (33 at vote bank 2, 3 at
   hash bank 3), where the pin table of the specification puts them between
   the macros, so the check of the views fails. Placement confines the south
