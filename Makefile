@@ -6,7 +6,7 @@ THREADS ?= 8
 BUILD := build
 CONFIG := signoff/bandicoot_aln.toml
 
-.PHONY: all cases model-test sim xsim lint ci ci-function ci-flow signoff early check-floorplan clean
+.PHONY: all cases model-test sim xsim lint ci ci-function ci-flow signoff signoff-run signoff-own early check-floorplan clean
 
 all: place
 
@@ -65,12 +65,19 @@ include tb/scan/scan.mk
 early: $(FLOW_DIR)/3_place.odb
 	signoff run $(CONFIG) --early $< -j $(THREADS) --out $(BUILD)/signoff_early
 
-# The views and every own check run on the routed database even when an earlier
-# one fails, and the target fails at the end if any did.
+# The whole sign-off run and, beside it, the views and every own check run on
+# the routed database; each own check runs even when an earlier one fails, and
+# the target fails at the end if anything did.
 FINAL_DB := $(FLOW_DIR)/final.odb
 SIGNOFF_ARGS ?=
 
 signoff: final
+	$(MAKE) --no-print-directory -k -j2 signoff-run signoff-own
+
+signoff-run: final
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+
+signoff-own: final
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FINAL_DB) SCAN_REPORT=$(FLOW_DIR)/reports/scan_chains_ordered.txt || status=1; \
@@ -78,7 +85,6 @@ signoff: final
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) --no-print-directory worst-paths WORST_DB=$(FINAL_DB) || status=1; \
 	$(MAKE) --no-print-directory xsim || status=1; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

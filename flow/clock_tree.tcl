@@ -84,31 +84,78 @@ foreach net [$block getNets] {
 
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster $macro_delay_cell]
 set macro_insts {}
 foreach iterm $macro_pins {
     set inst [$iterm getInst]
     if {[lsearch -exact $macro_insts $inst] < 0} { lappend macro_insts $inst }
 }
-# The tap's own delay (buffer, its wire and the macro's pin load) differs by
-# macro, so a macro that lands more than macro_tap_tolerance from the target is
-# moved again with the delay that its tap gave.
+
+# Each macro's tap is a free-running net that arrives ahead of the target, and
+# a chain of delay cells between it and the macro's BUFx4 makes up the rest.
+# The free-running tree has few levels near some macros, so a tap alone missed
+# the target by up to 100 ps there. The chain is resized each round with the
+# delay that it gave, until the pins land within macro_tap_tolerance.
+proc tap_estimate {tap pin_x pin_y delay} {
+    global dbu macro_tap_wire_delay
+    lassign $tap net inst arrival
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    return [list $distance [expr {$arrival + $delay + $macro_tap_wire_delay * $distance}]]
+}
+
+# The tap with the fewest chain stages whose estimate stays ahead of the target.
 proc choose_tap {pin_x pin_y delay} {
-    global taps dbu macro_tap_distance macro_tap_wire_delay macro_target
+    global taps macro_tap_distance macro_target macro_stage_delay
     set best {}
-    set best_error 1e18
+    set best_stages 1e9
+    set best_distance 1e9
     foreach tap $taps {
-        lassign $tap net inst arrival
-        lassign [$inst getLocation] x y
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        if {$distance > $macro_tap_distance} continue
-        set estimate [expr {$arrival + $delay + $macro_tap_wire_delay * $distance}]
-        set error [expr {abs($estimate - $macro_target)}]
-        if {$error < $best_error} {
-            set best [list $net $inst $distance $estimate]
-            set best_error $error
+        lassign [tap_estimate $tap $pin_x $pin_y $delay] distance estimate
+        if {$distance > $macro_tap_distance || $estimate > $macro_target} continue
+        set stages [expr {int(round(($macro_target - $estimate) / $macro_stage_delay))}]
+        if {$stages < $best_stages || ($stages == $best_stages && $distance < $best_distance)} {
+            set best [list [lindex $tap 0] [lindex $tap 1] $distance $estimate $stages]
+            set best_stages $stages
+            set best_distance $distance
         }
     }
     return $best
+}
+
+# Build the chain from the feed net to the macro's buffer: stages delay cells
+# beside the macro's buffer, so that the tap's driver takes the long wire and
+# each stage drives a short one. Spaced along the wire, a stage took 40 to 58 ps
+# and the pins could not land within the tolerance.
+proc build_chain {index feed feed_inst stages pin_x pin_y buffer} {
+    global block delay_master
+    set chain {}
+    set net $feed
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set cell [odb::dbInst_create $block $delay_master clkdly_macro_${index}_$stage]
+        set out [odb::dbNet_create $block clknet_macro_${index}_$stage]
+        $out setSigType CLOCK
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $out
+        $cell setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+        $cell setPlacementStatus PLACED
+        lappend chain $cell $out
+        set net $out
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    return $chain
+}
+
+proc remove_chain {chain} {
+    foreach {cell net} $chain {
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+    }
+}
+
+proc pin_arrival {pin} {
+    return [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
 }
 
 set macro_buffers {}
@@ -120,42 +167,76 @@ foreach macro $macro_insts {
     }
     lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
     set best [choose_tap $pin_x $pin_y $macro_tap_delay]
-    if {![llength $best]} { error "no clock tap within $macro_tap_distance um of [$macro getName]" }
+    if {![llength $best]} { error "no clock tap within $macro_tap_distance um of [$macro getName] ahead of the target" }
+    lassign $best feed feed_inst distance estimate stages
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
     set net [odb::dbNet_create $block clknet_macro_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [lindex $best 0]
     [$buffer findITerm Y] connect $net
     foreach iterm $pins { $iterm connect $net }
     $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
     $buffer setPlacementStatus PLACED
-    lappend macro_buffers [list $macro $buffer [lindex $pins 0] $pin_x $pin_y [lindex $best 1]]
+    set chain [build_chain $index $feed $feed_inst $stages $pin_x $pin_y $buffer]
+    puts [format "macro clock %s: fed from %s at %.1f um, estimate %.1f ps, %d delay stages" \
+        [$macro getName] [$feed getName] $distance $estimate $stages]
+    lappend macro_buffers [list $macro $buffer [lindex $pins 0] $pin_x $pin_y $feed $feed_inst $stages $chain $index]
     incr index
 }
 
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= $macro_tap_rounds} {incr round} {
     estimate_parasitics -placement
     set next {}
+    set moved 0
     foreach entry $macro_buffers {
-        lassign $entry macro buffer pin pin_x pin_y feed_inst
-        set pin_name [[$pin getInst] getName]/[[$pin getMTerm] getName]
-        set arrival [get_property [get_pins $pin_name] arrival_max_rise]
-        set feed_arrival [get_property [get_pins [$feed_inst getName]/Y] arrival_max_rise]
-        lassign [$feed_inst getLocation] x y
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        set delay [expr {$arrival - $feed_arrival - $macro_tap_wire_delay * $distance}]
-        if {abs($arrival - $macro_target) <= $macro_tap_tolerance} {
+        lassign $entry macro buffer pin pin_x pin_y feed feed_inst stages chain index
+        set arrival [pin_arrival $pin]
+        set error [expr {$arrival - $macro_target}]
+        if {![info exists best_choice($index)] || abs($error) < abs([lindex $best_choice($index) 0])} {
+            set best_choice($index) [list $error $feed $feed_inst $stages]
+        }
+        if {abs($error) <= $macro_tap_tolerance} {
             lappend next $entry
             continue
         }
-        lassign [choose_tap $pin_x $pin_y $delay] feed feed_inst distance estimate
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $feed
-        puts [format "macro clock %s round %d: %.1f ps, tap delay %.1f ps, now fed from %s at %.1f um, estimate %.1f ps" \
-            [$macro getName] $round $arrival $delay [$feed getName] $distance $estimate]
-        lappend next [list $macro $buffer $pin $pin_x $pin_y $feed_inst]
+        set stage_delay $macro_stage_delay
+        if {$stages > 0} {
+            set chain_in [get_property [get_pins [[lindex $chain 0] getName]/A] arrival_max_rise]
+            set chain_out [get_property [get_pins [[lindex $chain end-1] getName]/Y] arrival_max_rise]
+            set stage_delay [expr {max(5.0, ($chain_out - $chain_in) / $stages)}]
+        }
+        set new_stages [expr {$stages - int(round($error / $stage_delay))}]
+        if {$new_stages < 0} {
+            # Late even without a chain: take an earlier tap with the delay that
+            # the buffer and its wire gave.
+            set feed_arrival [get_property [get_pins [$feed_inst getName]/Y] arrival_max_rise]
+            set delay [expr {$arrival - $feed_arrival - $stages * $stage_delay}]
+            set best [choose_tap $pin_x $pin_y [expr {$delay - [lindex [tap_estimate [list $feed $feed_inst 0.0] $pin_x $pin_y 0.0] 1]}]]
+            if {![llength $best]} { error "no earlier clock tap for [$macro getName]" }
+            lassign $best feed feed_inst distance estimate new_stages
+        }
+        remove_chain $chain
+        set chain [build_chain $index $feed $feed_inst $new_stages $pin_x $pin_y $buffer]
+        puts [format "macro clock %s round %d: %.1f ps, %.1f ps a stage, now %d stages from %s" \
+            [$macro getName] $round $arrival $stage_delay $new_stages [$feed getName]]
+        lappend next [list $macro $buffer $pin $pin_x $pin_y $feed $feed_inst $new_stages $chain $index]
+        incr moved
     }
     set macro_buffers $next
+    if {!$moved} break
+}
+
+# A macro still outside the tolerance after the last round gets the choice
+# that came closest.
+estimate_parasitics -placement
+foreach entry $macro_buffers {
+    lassign $entry macro buffer pin pin_x pin_y feed feed_inst stages chain index
+    set error [expr {[pin_arrival $pin] - $macro_target}]
+    if {abs($error) <= abs([lindex $best_choice($index) 0])} continue
+    lassign $best_choice($index) best_error feed feed_inst stages
+    remove_chain $chain
+    build_chain $index $feed $feed_inst $stages $pin_x $pin_y $buffer
+    puts [format "macro clock %s: back to %d stages from %s (%.1f ps from the target)" \
+        [$macro getName] $stages [$feed getName] $best_error]
 }
 
 # LEGALIZATION

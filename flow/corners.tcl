@@ -1,11 +1,13 @@
 # CORNERS
 # Repair sees the three corners that sign-off times, SS, TT and FF, in one
-# session. The macros ship one view, which serves every corner.
-proc read_corners {} {
+# session, or one of them alone. The macros ship one view, which serves every
+# corner.
+proc read_corners {{corners {ss tt ff}}} {
     global platform_dir dont_use_cells
     source $platform_dir/liberty_suppressions.tcl
-    define_corners ss tt ff
-    foreach {corner suffix} {ss SS tt TT ff FF} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        set suffix [string toupper $corner]
         # Each library is named once, because the kit also links the RVT FF
         # library under a second release name.
         foreach vt {LVT RVT SLVT} {
@@ -33,4 +35,31 @@ proc report_eco_state {label} {
     puts [format "eco %s: shift hold %.1f ps" $label [expr {[sta::worst_slack_cmd min] * 1e12}]]
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# The cells added or resized since masters_before (a dict of instance name to
+# master), one line each, for the ECO's routing session.
+proc write_changes {path masters_before} {
+    set channel [open $path w]
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $masters_before $name]} {
+            puts $channel "added   $name $master"
+            incr count
+        } elseif {[dict get $masters_before $name] ne $master} {
+            puts $channel "resized $name [dict get $masters_before $name] $master"
+            incr count
+        }
+    }
+    set removed 0
+    dict for {name master} $masters_before {
+        if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+            puts $channel "removed $name $master"
+            incr removed
+        }
+    }
+    close $channel
+    puts "[file tail $path]: $count cells added or resized, $removed removed"
 }

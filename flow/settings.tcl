@@ -51,6 +51,27 @@ proc constrain_pins {} {
     }
 }
 
+# The south pins stand between the south macros (specification, Floorplan, Pins):
+# the placer's arguments that keep pins out of the stretch of the south edge in
+# front of each placed macro of the south row, with a margin on each side.
+set south_pin_margin 1.0
+proc pin_exclusions {} {
+    global south_pin_margin
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set arguments {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        if {[$box yMin] >= [$die dy] / 2} continue
+        set left [expr {[$box xMin] / double($dbu) - $south_pin_margin}]
+        set right [expr {[$box xMax] / double($dbu) + $south_pin_margin}]
+        lappend arguments -exclude bottom:[format %.3f $left]-[format %.3f $right]
+    }
+    return $arguments
+}
+
 # MACROS
 # Columns west to east: master, instance path, place across the core width (a lone
 # column's west edge, a pair's channel centre) and facing. Each column holds a north
@@ -77,12 +98,17 @@ set place_density 0.62
 
 # CLOCK TREE
 # Macro clock pins lead the registers' mean arrival at SS. The tap delay is a
-# BUFx4 with a macro's clock pins, and the wire delay is for M5 at SS.
+# BUFx4 with a macro's clock pins, and the wire delay is for M5 at SS. A chain
+# of delay cells between the tap and the BUFx4 makes up what the tap lacks; the
+# stage delay is the first guess, and later rounds use the measured one.
 set macro_clock_lead 50.0       ;# ps
-set macro_tap_distance 80.0     ;# um
-set macro_tap_tolerance 15.0    ;# ps
+set macro_tap_distance 160.0    ;# um
+set macro_tap_tolerance 10.0    ;# ps
 set macro_tap_delay 25.0        ;# ps
 set macro_tap_wire_delay 0.3    ;# ps/um
+set macro_delay_cell BUFx2_ASAP7_75t_L
+set macro_stage_delay 20.0      ;# ps
+set macro_tap_rounds 6
 
 # ROUTING
 # Design repair keeps slew and capacitance this share under their limits ahead of
