@@ -467,9 +467,12 @@ location below the clock gates. It would give the ten macros a tree of their
 own, clocked well ahead of the registers, so their clock pins leave ``clk``
 before the tree is built.
 
-- Each macro then gets a BUFx4 beside its clock pins, fed from the tree net
-  whose arrival brings the pins 50 ps ahead of the registers' mean arrival at
-  SS. The macro inputs need 50 ps of hold at every corner, and the lead gives
+- Each macro then gets a BUFx4 beside its clock pins, fed from a net of the
+  free-running tree (above every clock gate, so that the macro's clock never
+  stops) that arrives ahead of the macro's target, through a chain of BUFx2
+  beside the BUFx4 that makes up the rest. The target is 50 ps ahead of the
+  registers' mean arrival at SS. The macro inputs need 50 ps of hold at every
+  corner, and the lead gives
   them most of it without hold buffers in the channels, where the vote loop
   closes. The lead also adds to the read data's cycle, and the macro inputs
   have over 200 ps of setup to spare (placed block, before repair).

@@ -99,14 +99,17 @@ with the flat block at both corners), and the own checks on a database:
 `make scan-sim`, `make metrics`, `make check-floorplan` and
 `make worst-paths` (on the database in `SCAN_DB`, `METRICS_DB`, `CHECK_DB`
 or `WORST_DB`). `make signoff` builds everything from a clean checkout to
-GDS, then the views, the four own checks on the routed database,
-`make xsim` and the whole `signoff run` (`SIGNOFF_ARGS=--record` records its
-figures). Results go to `build/`, which a clean checkout does not have. Each
-flow stage writes its own database and reruns only when the content of its
-inputs changes. The ECO stage runs every time: it repairs what remains on
-the extracted wires at SS, TT and FF, routes only the changed nets, and
-writes what it changed to `build/flow/reports/eco_changes.txt` and the slack
-before and after to its logs.
+GDS, then runs the whole `signoff run` (`SIGNOFF_ARGS=--record` records its
+figures) and, beside it, the views, the four own checks on the routed
+database and `make xsim`. Results go to `build/`, which a clean checkout
+does not have. Each flow stage writes its own database and reruns only when
+the content of its inputs changes. The ECO stage runs every time: it repairs
+what remains on the extracted wires with SS, TT and FF loaded together, then
+repairs hold at each corner in a session of its own (the port delays'
+reference register is chosen from the corners loaded, as sign-off loads
+one), routes only the changed nets, and writes what it changed to
+`build/flow/reports/eco_changes.txt` and the slack before and after to its
+logs.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys,
