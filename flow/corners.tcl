@@ -2,7 +2,7 @@
 # Repair sees the three corners that sign-off times, SS, TT and FF, in one
 # session, or one of them alone. The macros ship one view, which serves every
 # corner.
-proc read_corners {{corners {ss tt ff}}} {
+proc read_corners {{corners {ss tt ff}} {parasitics ""}} {
     global platform_dir dont_use_cells
     source $platform_dir/liberty_suppressions.tcl
     define_corners {*}$corners
@@ -19,11 +19,21 @@ proc read_corners {{corners {ss tt ff}}} {
             read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
         }
     }
-    set ::clock_tree_built 1
-    read_sdc constraints/func.sdc
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
     set_dont_use $dont_use_cells
+    # The SDC chooses the port delays' reference register, the one nearest the
+    # mean clock arrival, when it is read, so the parasitics come first:
+    # "placement" or "global_routing" estimates, or a SPEF for every corner.
+    # Read before them, the SDC chose from arrivals without wires, and the
+    # repair saw scan_in[6] 14 ps better than sign-off did (r10).
+    if {$parasitics in {placement global_routing}} {
+        estimate_parasitics -$parasitics
+    } elseif {$parasitics ne ""} {
+        foreach corner $corners { read_spef -corner $corner $parasitics }
+    }
+    set ::clock_tree_built 1
+    read_sdc constraints/func.sdc
 }
 
 # Worst slack over the three corners, in func and with shift held, and the

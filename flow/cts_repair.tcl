@@ -2,8 +2,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 
 read_db $flow_dir/4_1_clock_tree.odb
-read_corners
-estimate_parasitics -placement
+read_corners {ss tt ff} placement
 
 # BEFORE REPAIR
 report_clock_skew

@@ -2,14 +2,11 @@ source flow/settings.tcl
 source flow/corners.tcl
 
 read_db $flow_dir/5_2_route.odb
-read_corners
 
 # PARASITICS
 # The routed wires are extracted in a session of their own with the platform's
 # rules, as sign-off does.
-foreach corner {ss tt ff} {
-    read_spef -corner $corner $flow_dir/5_2_route.spef
-}
+read_corners {ss tt ff} $flow_dir/5_2_route.spef
 
 report_eco_state before
 

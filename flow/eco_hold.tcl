@@ -11,8 +11,7 @@ source flow/corners.tcl
 # cells that the repairs add have no wires yet.
 set corner $::env(ECO_CORNER)
 read_db $::env(ECO_IN)
-read_corners [list $corner]
-read_spef $flow_dir/5_2_route.spef
+read_corners [list $corner] $flow_dir/5_2_route.spef
 
 set block [ord::get_db_block]
 set masters_before [dict create]

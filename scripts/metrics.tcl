@@ -166,8 +166,6 @@ if {[llength $missing]} {
 }
 source $platform_dir/liberty_suppressions.tcl
 foreach library $libraries { read_liberty $library }
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 
 # PARASITICS
@@ -187,6 +185,10 @@ if {$routed} {
     estimate_parasitics -placement
     note "parasitics estimated from placement, clock wires on M5"
 }
+# The SDC chooses the port delays' reference register when it is read, so it
+# comes after the parasitics.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 
 # MACRO CLOCK PINS
 set macro_pins {}
