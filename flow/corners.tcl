@@ -23,17 +23,20 @@ proc read_corners {{corners {ss tt ff}} {parasitics ""}} {
     set_wire_rc -clock -layer M5
     set_dont_use $dont_use_cells
     # The SDC chooses the port delays' reference register, the one nearest the
-    # mean clock arrival, when it is read, so the parasitics come first:
-    # "placement" or "global_routing" estimates, or a SPEF for every corner.
-    # Read before them, the SDC chose from arrivals without wires, and the
-    # repair saw scan_in[6] 14 ps better than sign-off did (r10).
-    if {$parasitics in {placement global_routing}} {
-        estimate_parasitics -$parasitics
-    } elseif {$parasitics ne ""} {
+    # mean clock arrival, when it is read, so a SPEF (for every corner) comes
+    # first. Read before it, the SDC chose from arrivals without wires, and the
+    # repair saw scan_in[6] 14 ps better than sign-off did (r10). Estimates
+    # ("placement" or "global_routing") come after the SDC: estimated first,
+    # OpenROAD crashed in read_sdc (signal 11 in delaysInvalidFromFanin), so
+    # the stages before routing keep a reference chosen without wires.
+    if {$parasitics ni {"" placement global_routing}} {
         foreach corner $corners { read_spef -corner $corner $parasitics }
     }
     set ::clock_tree_built 1
     read_sdc constraints/func.sdc
+    if {$parasitics in {placement global_routing}} {
+        estimate_parasitics -$parasitics
+    }
 }
 
 # Worst slack over the three corners, in func and with shift held, and the

@@ -2,16 +2,16 @@ source flow/settings.tcl
 source flow/corners.tcl
 
 read_db $flow_dir/4_2_cts_repair.odb
+read_corners
 
 # LAYERS
 set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
 # GLOBAL ROUTE
-# The timing is read once the routes give the parasitics (see read_corners).
 pin_access
 global_route -congestion_report_file $flow_dir/reports/congestion.rpt -verbose
-read_corners {ss tt ff} global_routing
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -179,16 +179,19 @@ if {$routed} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
     read_spef $spef
+    # The SDC chooses the port delays' reference register when it is read, so
+    # it comes after the SPEF.
+    set ::clock_tree_built 1
+    read_sdc constraints/func.sdc
     note "parasitics extracted from the routed database with the kit's RC rules"
 } else {
+    # Estimated before the SDC, OpenROAD crashed in read_sdc.
+    set ::clock_tree_built 1
+    read_sdc constraints/func.sdc
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
     note "parasitics estimated from placement, clock wires on M5"
 }
-# The SDC chooses the port delays' reference register when it is read, so it
-# comes after the parasitics.
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 
 # MACRO CLOCK PINS
 set macro_pins {}
