@@ -34,6 +34,129 @@ set_propagated_clock [all_clocks]
 
 source flow/scan_order.tcl
 
+# CLOCK GROUPS
+# The registers of clk on the free-running tree and below the clock gates, and
+# those on the px_* and pose_* paths, whose budgets count from the registers'
+# mean arrival (specification: within 30 ps of it), for the report below.
+estimate_parasitics -placement
+# A net of clk's free-running tree: reached from the clk port through buffers
+# only, with no clock gate between (apb_pclk's tree is not one).
+proc free_running {net} {
+    while 1 {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [expr {[$bterm getName] eq "clk"}] }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return 0 }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+}
+proc clock_arrival {inst} {
+    return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+set port_pins {}
+foreach path_end [find_timing_paths -from [get_ports {px_* pose_*} -filter "direction == input"] -path_delay max \
+        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set inst [[$path_end pin] instance]
+    if {$inst ne "NULL"} { lappend port_pins [sta::sta_to_db_inst $inst] }
+}
+foreach path_end [find_timing_paths -to [get_ports {px_* pose_*} -filter "direction == output"] -path_delay max \
+        -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+    foreach pin [[$path_end path] pins] {
+        if {[string match */CLK [get_full_name $pin]]} { lappend port_pins [sta::sta_to_db_inst [$pin instance]]; break }
+    }
+}
+set port_insts [lsort -unique $port_pins]
+proc register_groups {} {
+    global block
+    set free {}
+    set gated {}
+    set known [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }]
+        if {$clocks ne "clk"} continue
+        if {![dict exists $known [$net getName]]} { dict set known [$net getName] [free_running $net] }
+        if {[dict get $known [$net getName]]} { lappend free $inst } else { lappend gated $inst }
+    }
+    return [list $free $gated]
+}
+proc mean_of {insts} {
+    set sum 0.0
+    foreach inst $insts { set sum [expr {$sum + [clock_arrival $inst]}] }
+    return [expr {$sum / [llength $insts]}]
+}
+proc report_groups {label} {
+    global port_insts
+    lassign [register_groups] free gated
+    set mean [mean_of [concat $free $gated]]
+    set worst 0.0
+    foreach inst $port_insts {
+        set offset [expr {[clock_arrival $inst] - $mean}]
+        if {abs($offset) > abs($worst)} { set worst $offset }
+    }
+    puts [format "clk registers %s at SS: %d free-running, mean %.1f ps; %d gated, mean %.1f ps; %d port registers, worst %+.1f ps from the mean" \
+        $label [llength $free] [mean_of $free] [llength $gated] [mean_of $gated] [llength $port_insts] $worst]
+}
+report_groups "before the macro taps"
+
+# PORT REGISTER LEAVES
+# Every register on the px_* and pose_* paths is free-running, and the leaves
+# of the pose registers along the east edge came out 34 ps after the mean of
+# all registers (placed estimate). A leaf buffer whose port registers are more
+# than port_leaf_tolerance late is fed from the net one level up its branch,
+# and again while that brings them nearer the mean; a move that does not is
+# undone. Taking a delay buffer out of the whole free-running branch instead
+# left the west port registers 27 ps early.
+proc leaf_offset {pins mean} {
+    set worst 0.0
+    foreach inst $pins {
+        set offset [expr {[clock_arrival $inst] - $mean}]
+        if {abs($offset) > abs($worst)} { set worst $offset }
+    }
+    return $worst
+}
+lassign [register_groups] free_registers gated_registers
+set all_registers [concat $free_registers $gated_registers]
+set leaves [dict create]
+foreach inst $port_insts {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL"} { dict lappend leaves [[$driver getInst] getName] $inst }
+}
+set mean [mean_of $all_registers]
+dict for {leaf pins} $leaves {
+    set leaf_inst [$block findInst $leaf]
+    set input [$leaf_inst findITerm A]
+    set offset [leaf_offset $pins $mean]
+    while {$offset > $port_leaf_tolerance} {
+        set feed [$input getNet]
+        set feed_driver [$feed getFirstOutput]
+        if {$feed_driver eq "NULL"} break
+        set parent [[[$feed_driver getInst] findITerm A] getNet]
+        if {$parent eq "NULL" || ![free_running $parent]} break
+        $input disconnect
+        $input connect $parent
+        estimate_parasitics -placement
+        set moved [leaf_offset $pins $mean]
+        if {abs($moved) >= abs($offset)} {
+            $input disconnect
+            $input connect $feed
+            estimate_parasitics -placement
+            puts [format "port leaf %s: %+.1f ps, kept on %s (from %s it would be %+.1f ps)" \
+                $leaf $offset [$feed getName] [$parent getName] $moved]
+            break
+        }
+        puts [format "port leaf %s: %+.1f ps on %s, now %+.1f ps on %s" $leaf $offset [$feed getName] $moved [$parent getName]]
+        set offset $moved
+    }
+}
+report_groups "with the port leaves fed again"
 # MACRO CLOCK TAPS
 # Each macro gets a buffer of its own beside its clock pins, fed from the tree net
 # whose arrival brings the pins closest to a lead of macro_clock_lead before the
@@ -54,21 +177,8 @@ set register_mean [expr {$arrival_sum / $arrival_count}]
 set macro_target [expr {$register_mean - $macro_clock_lead}]
 puts [format "register clock mean %.1f ps at SS, macro target %.1f ps" $register_mean $macro_target]
 
-# Only nets of the free-running tree qualify: a net below a clock gate would
-# stop the macro's clock whenever that gate closes.
-proc free_running {net} {
-    while 1 {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} { return 1 }
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { return 0 }
-        set inst [$driver getInst]
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return 0 }
-        set net [[$inst findITerm A] getNet]
-        if {$net eq "NULL"} { return 0 }
-    }
-}
+# Only nets of the free-running tree qualify (free_running above): a net below
+# a clock gate would stop the macro's clock whenever that gate closes.
 
 set taps {}
 foreach net [$block getNets] {
@@ -123,14 +233,26 @@ proc choose_tap {pin_x pin_y delay} {
     return $best
 }
 
-# Build the chain from the feed net to the macro's buffer: stages delay cells
-# beside the macro's buffer, so that the tap's driver takes the long wire and
-# each stage drives a short one. Spaced along the wire, a stage took 40 to 58 ps
-# and the pins could not land within the tolerance.
+# Build the chain from the feed net to the macro's buffer: a BUFx4 beside the
+# feed's driver, which takes the long wire, so that the register tree sees one
+# input pin (the taps' wires on the tree's nets made its free-running registers
+# 30 ps later than the gated ones, and the port registers 50 ps late), then
+# stages delay cells beside the macro's buffer, each driving a short wire.
+# Spaced along the wire, a stage took 40 to 58 ps and the pins could not land
+# within the tolerance.
 proc build_chain {index feed feed_inst stages pin_x pin_y buffer} {
-    global block delay_master
+    global block delay_master buffer_master
     set chain {}
-    set net $feed
+    lassign [$feed_inst getLocation] feed_x feed_y
+    set cell [odb::dbInst_create $block $buffer_master clkiso_macro_$index]
+    set out [odb::dbNet_create $block clknet_macro_${index}_iso]
+    $out setSigType CLOCK
+    [$cell findITerm A] connect $feed
+    [$cell findITerm Y] connect $out
+    $cell setLocation $feed_x $feed_y
+    $cell setPlacementStatus PLACED
+    lappend chain $cell $out
+    set net $out
     for {set stage 0} {$stage < $stages} {incr stage} {
         set cell [odb::dbInst_create $block $delay_master clkdly_macro_${index}_$stage]
         set out [odb::dbNet_create $block clknet_macro_${index}_$stage]
@@ -200,7 +322,7 @@ for {set round 1} {$round <= $macro_tap_rounds} {incr round} {
         }
         set stage_delay $macro_stage_delay
         if {$stages > 0} {
-            set chain_in [get_property [get_pins [[lindex $chain 0] getName]/A] arrival_max_rise]
+            set chain_in [get_property [get_pins [[lindex $chain 2] getName]/A] arrival_max_rise]
             set chain_out [get_property [get_pins [[lindex $chain end-1] getName]/Y] arrival_max_rise]
             set stage_delay [expr {max(5.0, ($chain_out - $chain_in) / $stages)}]
         }
@@ -253,5 +375,7 @@ foreach macro $macro_insts {
         puts [format "macro clock arrival %-40s %-5s %.1f ps (target %.1f)" $name [[$iterm getMTerm] getName] $arrival $macro_target]
     }
 }
+
+report_groups "after the macro taps"
 
 write_db $flow_dir/4_1_clock_tree.odb

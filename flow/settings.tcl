@@ -98,17 +98,21 @@ set place_density 0.62
 
 # CLOCK TREE
 # Macro clock pins lead the registers' mean arrival at SS. The tap delay is a
-# BUFx4 with a macro's clock pins, and the wire delay is for M5 at SS. A chain
-# of delay cells between the tap and the BUFx4 makes up what the tap lacks; the
-# stage delay is the first guess, and later rounds use the measured one.
+# BUFx4 at the tap and a BUFx4 with a macro's clock pins, and the wire delay is
+# for M5 at SS. A chain of delay cells before the macro's BUFx4 makes up what
+# the tap lacks; the stage delay is the first guess, and later rounds use the
+# measured one.
 set macro_clock_lead 50.0       ;# ps
 set macro_tap_distance 160.0    ;# um
 set macro_tap_tolerance 10.0    ;# ps
-set macro_tap_delay 25.0        ;# ps
+set macro_tap_delay 55.0        ;# ps
 set macro_tap_wire_delay 0.3    ;# ps/um
 set macro_delay_cell BUFx2_ASAP7_75t_L
 set macro_stage_delay 20.0      ;# ps
 set macro_tap_rounds 6
+# Leaves of registers on the px_* and pose_* paths later than this after the
+# registers' mean (placed estimate, SS) are fed from higher up their branch.
+set port_leaf_tolerance 12.0    ;# ps
 
 # ROUTING
 # Design repair keeps slew and capacitance this share under their limits ahead of
