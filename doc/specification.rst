@@ -468,18 +468,28 @@ own, clocked well ahead of the registers, so their clock pins leave ``clk``
 before the tree is built.
 
 - Each macro then gets a BUFx4 beside its clock pins, fed from a net of the
-  free-running tree (above every clock gate, so that the macro's clock never
-  stops) that arrives ahead of the macro's target, through a chain of BUFx2
-  beside the BUFx4 that makes up the rest. The target is 50 ps ahead of the
-  registers' mean arrival at SS. The macro inputs need 50 ps of hold at every
-  corner, and the lead gives
-  them most of it without hold buffers in the channels, where the vote loop
-  closes. The lead also adds to the read data's cycle, and the macro inputs
-  have over 200 ps of setup to spare (placed block, before repair).
+  free-running tree of ``clk`` (above every clock gate, so that the macro's
+  clock never stops) that arrives ahead of the macro's target, through a
+  chain of BUFx2 beside the BUFx4 that makes up the rest. The chain starts
+  with a BUFx4 at the tapped net's driver, so that the long wire to the
+  macro loads that buffer and not the register tree's net: without it the
+  free-running registers came out 30 ps later than the gated ones and the
+  port registers 50 ps late (run record r11, placed estimate). The target
+  is 50 ps ahead of the registers' mean arrival at SS. The macro inputs need
+  50 ps of hold at every corner, and the lead gives them most of it without
+  hold buffers in the channels, where the vote loop closes. The lead also
+  adds to the read data's cycle, and the macro inputs have over 200 ps of
+  setup to spare (placed block, before repair).
 - The scan chains are ordered again once the tree is built. A chain keeps its
   flops and ports, and the flops of one leaf net follow each other, so that a
   shift path leaves its leaf only where the chain leaves a cluster. Within a
   leaf the shift paths see almost no skew and need no hold buffer.
+- The registers on the ``px_*`` and ``pose_*`` paths are free-running. A
+  leaf buffer whose port registers arrive more than 12 ps after the mean is
+  fed from the net one level up its branch, and again while that brings
+  them nearer the mean; a move that does not is undone. The tree builder
+  put the pose registers along the east edge up to 45 ps late (run record
+  r11, placed estimate).
 - A clock gate's own clock pin is a sink one level above its branch, so the
   gates are clocked about 150 ps before the registers. They are not counted
   in the register spread.
