@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set changed_cells [dict create]
 set original [dict create]
 set removed 0
-foreach list {eco_repair eco_hold_ss eco_hold_tt eco_hold_ff} {
+foreach list {eco_repair eco_hold_func_ss eco_hold_func_tt eco_hold_func_ff eco_hold_shift_ss eco_hold_shift_tt eco_hold_shift_ff} {
     set channel [open $flow_dir/reports/$list.txt]
     foreach line [split [read $channel] \n] {
         if {$line eq ""} continue

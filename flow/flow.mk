@@ -103,7 +103,7 @@ cts: $(FLOW_DIR)/4_2_cts_repair.odb
 STAMP_INPUTS_5_1_global_route = flow/global_route.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc
 STAMP_INPUTS_5_2_detail_route = flow/detail_route.tcl flow/settings.tcl
 STAMP_INPUTS_5_3_eco = flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_report.tcl \
-  flow/corners.tcl flow/settings.tcl constraints/func.sdc
+  flow/corners.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 
 $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_2_cts_repair.odb $(FLOW_DIR)/stamps/5_1_global_route.md5
 	set -o pipefail; $(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_1_global_route.log
@@ -112,17 +112,16 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/stamps/5
 	set -o pipefail; $(OPENROAD_RUN) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_2_detail_route.log
 
 # The ECO: extraction, repair at SS, TT and FF together, hold repair at each
-# corner alone, then placement and routing of what changed, and extraction again
+# corner alone in each mode, then placement and routing of what changed, and extraction again
 # for the slack after.
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/5_3_eco.md5
 	set -o pipefail; $(OPENROAD_RUN) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_extract.log
 	set -o pipefail; $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_repair.log
-	set -o pipefail; ECO_CORNER=ss ECO_IN=$(FLOW_DIR)/5_3_repair.odb ECO_OUT=$(FLOW_DIR)/5_3_hold.odb \
-	  $(OPENROAD_RUN) flow/eco_hold.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_hold_ss.log
-	set -o pipefail; for corner in tt ff; do \
-	  ECO_CORNER=$$corner ECO_IN=$(FLOW_DIR)/5_3_hold.odb ECO_OUT=$(FLOW_DIR)/5_3_hold.odb \
-	    $(OPENROAD_RUN) flow/eco_hold.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_hold_$$corner.log || exit 1; \
-	done
+	cp $(FLOW_DIR)/5_3_repair.odb $(FLOW_DIR)/5_3_hold.odb
+	set -o pipefail; for mode in func shift; do for corner in ss tt ff; do \
+	  ECO_MODE=$$mode ECO_CORNER=$$corner ECO_IN=$(FLOW_DIR)/5_3_hold.odb ECO_OUT=$(FLOW_DIR)/5_3_hold.odb \
+	    $(OPENROAD_RUN) flow/eco_hold.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_hold_$${mode}_$$corner.log || exit 1; \
+	done; done
 	set -o pipefail; $(OPENROAD_RUN) flow/eco_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log
 	set -o pipefail; EXTRACT_DB=$(FLOW_DIR)/5_3_eco.odb $(OPENROAD_RUN) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_extract.log
 	set -o pipefail; $(OPENROAD_RUN) flow/eco_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_report.log
