@@ -6,7 +6,8 @@ is at FF. Records are the files beside this one. From r08 on, slack is
 sign-off's, and the area column of r08 is sign-off's cell area without fill
 and taps. r09 and r10 give the flow's own figures (r09 at global route, r10 after the
 routed ECO), worst over SS, TT and FF, and the design area that the flow
-reports. ``signoff.csv`` holds the figures of the last whole sign-off run.
+reports. r11 gives sign-off's figures in ``func``; its one miss was hold in
+``shift`` (-6.0 ps at FF on ``rst_n``). ``signoff.csv`` holds the figures of the last whole sign-off run.
 
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 record  commit   stage reached       WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)
@@ -22,6 +23,7 @@ r07     5dc30cf  global route        -1.7      -2.6      +6.9        0         ,
 r08     497ca67  GDS, sign-off       +21.6     0         +1.8        0         0    10,947 cells
 r09     0ed2bf3  global route        +7.1      0         +2.3        0         ,    15,216 design
 r10     6638a24  ECO, GDS            +28.5     0         +5.1        0         0    15,216 design
+r11     7a34999  GDS, sign-off       +34.4     0         +5.0        0         0    10,446 cells
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 
 A comma marks a figure that the stage does not give.
