@@ -21,9 +21,10 @@ south  APB (``apb_*``), ``test_mode``, ``scan_en``,     139    M5
 north  ``clk``, ``rst_n`` at the centre                 2      M5
 =====  ===============================================  =====  =====
 
-The south pins are spread along the south edge. 33 of them lie in front of
-vote bank 2 and 3 in front of hash bank 3, against the specification's pin
-table, which places them between the macros (open item). Signal routing
+The south pins lie along the south edge between the south macros, as the
+specification's pin table places them; placement keeps them out of the edge
+in front of each south macro with 1 um on each side, and the check of the
+views confirms it (run record r11). Signal routing
 inside the block uses M2 to M7 (M1 only inside the cells), and M8 and M9
 carry its supply. The LEF therefore blocks M1 to M7 over the block, and on
 M8 and M9 it holds only the supply straps, which are the block's supply
