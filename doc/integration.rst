@@ -132,8 +132,8 @@ item                                     value
 power on the workload, TT                73.8 mW (62.0 mW in the macros, estimate)
 current per rail at 0.7 V                about 105 mA
 feed assumed                             every M9 pin shape of the rail, as a source
-static drop, ``VDD``                     2.56% (run record r08)
-static drop, ``VSS``                     2.64%, 18.5 mV (run record r08)
+static drop, ``VDD``                     2.56%, 17.9 mV (run record r12)
+static drop, ``VSS``                     2.64%, 18.5 mV (run record r12)
 worst point                              west edge of vote bank 0
 =======================================  ==============================================
 
@@ -154,22 +154,37 @@ files stay in ``build/views/work`` and the logs in ``build/views/logs``.
 ================  ==================  ==============================  ======================  ===========
 view              corner or mode      file                            built by                checksum
 ================  ==================  ==============================  ======================  ===========
-layout            all                 ``bandicoot_aln.gds``           ``make final``, copied  release run
-abstract          all                 ``bandicoot_aln.lef``           ``abstract.tcl``        release run
-timing, late      SS (0.63 V, 100 C)  ``bandicoot_aln_ss.lib``        ``timing_model.tcl``    release run
-timing, early     SS                  ``bandicoot_aln_ss_early.lib``  ``timing_model.tcl``    release run
-timing, late      FF (0.77 V, 0 C)    ``bandicoot_aln_ff.lib``        ``timing_model.tcl``    release run
-timing, early     FF                  ``bandicoot_aln_ff_early.lib``  ``timing_model.tcl``    release run
-netlist           all                 ``bandicoot_aln.v``             ``netlist.tcl``         release run
-physical netlist  all                 ``bandicoot_aln_physical.v``    ``netlist.tcl``         release run
-parasitics        one RC corner       ``bandicoot_aln.spef``          ``parasitics.tcl``      release run
-constraints       func                ``func.sdc``                    ``constraints.tcl``     release run
-constraints       shift               ``shift.sdc``                   ``constraints.tcl``     release run
+layout            all                 ``bandicoot_aln.gds``           ``make final``, copied  cb218eca840
+abstract          all                 ``bandicoot_aln.lef``           ``abstract.tcl``        f7f0656ec24
+timing, late      SS (0.63 V, 100 C)  ``bandicoot_aln_ss.lib``        ``timing_model.tcl``    2bf922346d3
+timing, early     SS                  ``bandicoot_aln_ss_early.lib``  ``timing_model.tcl``    4e1255d3cf9
+timing, late      FF (0.77 V, 0 C)    ``bandicoot_aln_ff.lib``        ``timing_model.tcl``    5f21c9c8cab
+timing, early     FF                  ``bandicoot_aln_ff_early.lib``  ``timing_model.tcl``    6b0f441ae7b
+netlist           all                 ``bandicoot_aln.v``             ``netlist.tcl``         f3afef46c21
+physical netlist  all                 ``bandicoot_aln_physical.v``    ``netlist.tcl``         a5201f83d93
+parasitics        one RC corner       ``bandicoot_aln.spef``          ``parasitics.tcl``      5d089b966d3
+constraints       func                ``func.sdc``                    ``constraints.tcl``     40cca8d7a02
+constraints       shift               ``shift.sdc``                   ``constraints.tcl``     bc5817dca62
 ================  ==================  ==============================  ======================  ===========
 
-The checksum column holds the SHA-256 of each file as the release run
-delivers it. Until that run it names no value, and a file with another sum
-is not the delivered one.
+The checksum column holds the first 11 digits of the SHA-256 of each file
+as the release run delivers it (run record r12, commit 47e46e6); a file with
+another sum is not the delivered one. The full sums:
+
+::
+
+    cb218eca8409d73d7ae584a0c8ffa2ead4b3d77542bf9c2a991c41f9d4427e27  bandicoot_aln.gds
+    f7f0656ec248da907d2e259826bb19bb3b190a0e71a8b44ac282d3acd41dd789  bandicoot_aln.lef
+    2bf922346d3ff13e6a5f29139e0257f92200a2243407bc41adc808dc5fbbdd25  bandicoot_aln_ss.lib
+    4e1255d3cf98553d8c5cbfb7f9f633bbf12db7891cc338bbb7f6de28243fe988  bandicoot_aln_ss_early.lib
+    5f21c9c8cab937be479b62de529b768c5d1ff8bb404e556dae0f0fbc4d4a6ad6  bandicoot_aln_ff.lib
+    6b0f441ae7b657c28358fe9a4d30bfbb6e03a2c4c33a81c4ca86207fd8b6a45a  bandicoot_aln_ff_early.lib
+    f3afef46c21138a73e3bc5a47e5492ba10bbbffa7ef0bc72463a7d705e3e769f  bandicoot_aln.v
+    a5201f83d93e73b278ea6ab32376c6de95eeeb23d51f64664e74fcb05dab7829  bandicoot_aln_physical.v
+    5d089b966d3718c93a9e13b681a55a579b08a0ff112002214f68e94c1a5db707  bandicoot_aln.spef
+    40cca8d7a02b2afa358aef12b31074720c3344c7144fecb6efc317709a551f5f  func.sdc
+    bc5817dca62d9fcb6b9b19dd8d7abbf3835e3395e4f83f44b7c1ff90d77b3b4b  shift.sdc
+
 
 Layout and abstract. The GDS has the block as its one top cell over the die.
 The ten SRAM macros are empty cells in it, because the kit has no layout for
@@ -251,21 +266,21 @@ and the run fails beyond it, or where one run finds a path and the other
 none. The two reset inputs, timed as synchronous at the top level, must come
 out no better than in the flat run.
 
-On the routed database of run record r08 (views run by hand):
+On the released database (``make views`` in run record r12):
 
 ======  ===========  ==================  ==================  ==========================
 corner  slacks       largest difference  largest difference  ``rst_n``, ``apb_presetn``
-        compared     in setup            in hold             (top level less flat)
+        compared     in setup            in hold
 ======  ===========  ==================  ==================  ==========================
-SS      660          +1.38 ps            -1.18 ps            -205.45 ps, -231.38 ps
-FF      660          +1.25 ps            -1.20 ps            -333.44 ps, -260.72 ps
+SS      660          +1.17 ps            +1.17 ps            top level at most flat
+FF      660          +0.72 ps            -0.71 ps            top level at most flat
 ======  ===========  ==================  ==================  ==========================
 
 A positive difference is a top-level slack above the flat one. The budgets
 of section Port budgets count from the mean clock arrival at the block's
-registers. After a sharp edge at the pin it lies at 334.6 ps (late) and
-289.8 ps (early) for ``clk`` and at 60.7 ps and 51.7 ps for ``apb_pclk`` at
-SS, and at 205.5 ps, 179.2 ps, 37.1 ps and 31.9 ps at FF. A chip run that
+registers. After a sharp edge at the pin it lies at 331.1 ps (late) and
+285.6 ps (early) for ``clk`` and at 61.7 ps and 52.5 ps for ``apb_pclk`` at
+SS, and at 203.6 ps, 176.9 ps, 37.7 ps and 32.4 ps at FF (run record r12). A chip run that
 applies the budgets at the block's pins counts them from these arrivals.
 
 Constraints. The SDC of each mode is the committed one as read with the tree
@@ -304,23 +319,16 @@ the pose output. We change ``THRESHOLD`` and ``GATE`` only while
 Open items
 ----------
 
-- The block is routed and streamed to GDS, and a whole sign-off run has been
-  made on the closure rebuild. It is not signed off: five macros were clocked
-  from below a clock gate, which the flow now avoids but has not rebuilt, and
-  one scan-input path misses hold at SS by 5.8 ps (Bandicoot-ALN run record
-  r10). No view of that database is delivered.
-- On the routed closure rebuild the ``clk`` insertion delay at the registers
-  is 323 to 410 ps at SS and 177 to 239 ps at FF, and the port registers lie
-  within 20.6 ps of the mean arrival (run record r10). The IR-drop figures
-  are estimates.
-- 36 south pins lie in front of the south macros (33 at vote bank 2, 3 at
-  hash bank 3), where the pin table of the specification puts them between
-  the macros, so the check of the views fails. Placement confines the south
-  pins only to the edge. Either the pins are placed again between the macros,
-  which reruns the flow from the floorplan, or the pin table follows the
-  layout.
-- The hand-off views were built and checked script by script on a copy of
-  the routed database of run record r08, not yet by one ``make views``, and
-  their checksums come with the release run.
+- The block is signed off: ``make signoff`` on commit 47e46e6 gave
+  SIGNOFF PASS with no pending row (run records r11 and r12), and the views
+  above come from that run.
+- The ``clk`` insertion delay at the registers is 318.8 to 403.7 ps at SS and
+  176.5 to 237.5 ps at FF; the port registers lie within 15.4 ps (SS) and
+  19.5 ps (FF) of the mean arrival (``make metrics``, run record r12). The
+  SRAM macros have typical views only, so the power and IR-drop figures are
+  estimates.
+- The clock nets carry the clock tree's non-default rule, and after the ECO's
+  routing 205 places keep only the kit's spacing, not the rule's wider one
+  (run record r12). The kit's DRC passes.
 - ``STATUS.idle`` rises only after its terms have held for 16 cycles, which
   covers the end-of-field marker travelling from the extractor into a list.

@@ -11,22 +11,20 @@ emits a 128-bit pose record per field. It is one flat ASAP7 hard macro, top
 
 ![routed layout](doc/bandicoot_aln_routed.png)
 
-The picture is the routed and filled database of `make final` in run r10 (drawn by
+The picture is the routed and filled database of run r12 (drawn by
 `flow/image.tcl`, reduced to 64 colours): keypoint lists at the west, hash
 banks and vote banks in pairs along the north and south edges, pixel pins
-west, pose pins east, APB and scan south. The placed database is
-`doc/bandicoot_aln_placed.png`.
+west, pose pins east, APB and scan south between the south macros, `clk` and
+`rst_n` north. The placed database is `doc/bandicoot_aln_placed.png`.
 
-**Status: not signed off.** The closure rebuild (run record r10) took the
-block from an empty build folder to GDS on the flow of commit 6638a24, with
-0 router violations, and a whole `signoff run` was made on it. It failed,
-and it found a fault of the new macro clock taps: five macros were clocked
-from below a clock gate, so the equivalence check and the workload on the
-final netlist fail. The tap choice is fixed in the flow (free-running tree
-only) but not yet rebuilt. One scan-input path misses hold at SS by 5.8 ps.
-Slew, TT hold, setup, routing, LVS, crossings, clocks, constraints,
-coverage and the RTL bench pass. Each miss stands in
-`signoff/pending`.
+**Status: signed off, release 1.0 at commit 47e46e6.** `make signoff` built
+the block from an empty build folder (run record r11, commit 7a34999; r12
+remade the ECO stage and everything after it at 47e46e6, whose earlier
+stages are unchanged) and the whole `signoff run --record` on that database
+gave `SIGNOFF PASS bandicoot_aln: 28 passed` (run record r12), with
+`signoff/pending` empty. The own checks (`scan-sim`, `metrics`,
+`check-floorplan`, `worst-paths`, `make xsim`) and `make views` pass on the
+same database. The `--release` run and its verdict are in run record r13.
 The block is flat, so its flat timing is its own timing.
 
 **RTL freeze.** The RTL of commit 497ca67 is frozen, and with it the outline:
@@ -38,24 +36,25 @@ changes need a reason from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, SS, func | 1.0 ns | setup met in every mode and corner, +28.5 ps at SS func | `signoff run`, `make worst-paths`, r10 |
-| hold | met at SS, TT, FF | met at TT and FF; at SS one scan-input path misses by 5.8 ps | `signoff run`, r10 |
-| vote loop | one cycle, no exception | +74.0 ps at SS, register to register, no exception | `make worst-paths`, r10 |
-| throughput | 16,384 cycles per field | 16,384 (`FIGURE cycles_per_field`, RTL) | bench `workload`, r10 |
-| function on the netlist | bench, equivalence | fails: five macro clocks below clock gates (fixed in the flow, not rebuilt) | `signoff run`, r10 |
-| hot-bin run | 2,000 consecutive four-vote cycles | 2,304, model-exact | bench `hotbin` |
-| outline | about 1.6:1, 52% | 204.93 x 129.60 um core (1.58:1), 52.0% at the floorplan, 56.8% routed | `make metrics`, r10 |
-| cells | about 50,000 planned, corrected by the first synthesis to 72,038 (REFINE_LANES = 2; 78,911 at 4, r01); at most 150,000 | 72,028 synthesized, 72,789 standard cells routed (r08: 79,774) | r01, r10 |
-| SLVT share | at most 32% | 8.7% of standard cells | `make metrics`, r10 |
-| scan | full scan, chains under 500 | 26 chains, at most 468 flops, ordered by clock leaf, all shift a pattern | `make scan-sim`, r10 |
-| `clk` insertion delay, SS | at most 500 ps | 323 to 410 ps, registers within 62.7 ps | `make metrics`, r10 |
-| macro clock lead, SS | 25 to 75 ps | 22.4 to 51.8 ps (miss) | `make metrics`, r10 |
-| tree-stage hold buffers | (specification, Clock trees) | 1,407 (r08: 8,518) | r09, r10 |
-| routing | no violation, M2 to M7 | 0 router violations, LVS clean | `signoff run`, r10 |
-| slew | 320 ps at SS | no pin over the limit | `signoff run`, r10 |
-| static IR drop | 3% per rail | 2.56% VDD, 2.64% VSS at 73.8 mW (TT); not measured on r10 | `signoff run --only bench,power,ir`, r08 |
-| function | bench, coverage, mutants | pass (RTL) | `signoff run`, r10 |
-| no unknown control output after reset | none | none in the four-state run | `make xsim`, r10 |
+| main clock, SS, func | 1.0 ns | setup met in every mode and corner, +34.4 ps at SS func | `signoff run`, r12 |
+| hold | met at SS, TT, FF | met in both modes: +19.0 ps SS, +14.3 ps TT, +5.0 ps FF | `signoff run`, r12 |
+| vote loop | one cycle, no exception | +133.4 ps at SS, register to register, no exception | `make worst-paths`, r11 |
+| throughput | 16,384 cycles per field | 16,384 (`FIGURE cycles_per_field`) | bench `workload`, r12 |
+| function on the netlist | bench, equivalence | pass: equivalence, RTL match and the bench on the final netlist | `signoff run`, r12 |
+| hot-bin run | 2,000 consecutive four-vote cycles | 2,304, model-exact | bench `hotbin`, r12 |
+| outline | about 1.6:1, 52% | 204.93 x 129.60 um core (1.58:1), 52.0% at the floorplan, 57.3% routed | `signoff run`, r12 |
+| cells | about 50,000 planned, corrected by the first synthesis to 72,038 (REFINE_LANES = 2; 78,911 at 4, r01); at most 1.5 times the plan | 72,028 synthesized, 72,953 standard cells routed | `signoff run`, r12 |
+| SLVT share | at most 32% | 8.7% of standard cells | `make metrics`, r12 |
+| scan | full scan, chains under 500 | 26 chains, at most 468 flops, ordered by clock leaf, all shift a pattern | `make scan-sim`, r12 |
+| `clk` insertion delay, SS | at most 500 ps | 318.8 to 403.7 ps, registers within 57.6 ps | `make metrics`, r12 |
+| macro clock lead, SS | 25 to 75 ps | 31.7 to 53.6 ps | `make metrics`, r12 |
+| port registers from the mean arrival | within 30 ps | +15.4 ps SS, +19.5 ps FF (`make metrics`); 27.8 ps (sign-off's clocks check, at most 50 ps) | r12 |
+| tree-stage hold buffers | (specification, Clock trees) | 1,571 (r08: 8,518) | r11 |
+| routing | no violation, M2 to M7 | 0 kit DRC violations, no open or short, LVS clean | `signoff run`, r12 |
+| slew | 320 ps at SS | no pin over the limit | `signoff run`, r12 |
+| static IR drop | 3% per rail | 2.56% VDD, 2.64% VSS (18.5 mV) at 73.8 mW (TT) | `signoff run`, r12 |
+| function | bench, coverage, mutants | pass: 98.9% lines, 98.6% branches, 96.7% mutants killed | `signoff run`, r12 |
+| no unknown control output after reset | none | none in the four-state run | `make xsim`, r12 |
 
 Figures name the run record in `runs/` that made them. Commit and date are in
 that record.
@@ -85,8 +84,8 @@ It runs the model's self-test, a four-state Icarus run of the bench
 (`make xsim`), `signoff run signoff/bandicoot_aln.toml --only
 lock,design,bench,coverage,mutants`, and beside it the flow through placement
 (`make place`), `signoff run --early` on the placed database and
-`scripts/check_floorplan.tcl`. A clean clone took 24 minutes on 15 cores
-(run record r05).
+`scripts/check_floorplan.tcl`. A clean clone of commit 7a34999 took 15 minutes on 15 cores
+(run record r12).
 
 Other targets: `make cases` (regenerate `tests/cases`), `make sim` (the
 fourteen bench runs in Verilator: the twelve of the sign-off bench and two
@@ -105,9 +104,10 @@ database and `make xsim`. Results go to `build/`, which a clean checkout
 does not have. Each flow stage writes its own database and reruns only when
 the content of its inputs changes. The ECO stage runs every time: it repairs
 what remains on the extracted wires with SS, TT and FF loaded together, then
-repairs hold at each corner in a session of its own (the port delays'
-reference register is chosen from the corners loaded, as sign-off loads
-one), routes only the changed nets, and writes what it changed to
+repairs hold at each corner and in each mode in a session of its own, with
+that mode's SDC (the port delays' reference register is chosen from the
+corners loaded, as sign-off loads one), repairs the paths from and to ports
+once more with a 15 ps margin, places and routes the changed cells, and writes what it changed to
 `build/flow/reports/eco_changes.txt` and the slack before and after to its
 logs.
 
@@ -117,21 +117,23 @@ Verilator, Icarus Verilog, KLayout (the GDS stream), Python 3 with NumPy.
 
 ## Open items
 
-The rows of `signoff/pending` are the sign-off misses, each with its figure
-and cause. Beyond them:
+`signoff/pending` is empty. Open beyond sign-off:
 
-- The macro clock taps are fixed in the flow (free-running tree only) but
-  not rebuilt. With that fix the west macros land 100 ps off the lead's
-  target on the placed estimate, so the tap choice needs another look before
-  the next rebuild (run record r10).
-- Port-path hold must be repaired one corner at a time: the ECO's session
-  with SS, TT and FF loaded saw +5.1 ps where sign-off sees -5.8 ps (r10).
-- The ECO stage's detailed route works over the whole block (31 minutes for
-  eight nets), and the router's reason for DRT-1231 was not found; the stage
-  routes that pin's net anew (r09).
-- `make signoff` has not run as one command; in r10 its parts ran side by
-  side. The `--release` run and the views' checksums wait for a database
-  that passes.
+- The ECO stage's detailed route works over the whole block: 30 minutes for
+  57 nets in r12. It reroutes the clock nets too and leaves 205 places where
+  they keep only the kit's spacing, not their non-default rule's wider one;
+  the stage does not fail on these router markers, and sign-off's DRC on the
+  kit's rules passes (run records r11, r12).
+- The router stops on DRT-1231 at the SE pin of
+  `pose_out.pose_data[68]` in every ECO so far. The error comes in the
+  router's second iteration, on an untouched pin; its reason was not found,
+  and the stage routes that pin's net anew (r09, r11, r12).
+- Global routing's estimate put the loads of two high-fanout placement
+  buffers at 193 ps where the routed block gives 334 ps, so the ECO adds
+  two buffers for slew each time (r11).
+- Port-path hold rests on the port delays' reference register, which can
+  differ by one register (about 10 ps) between the flow and sign-off; the
+  ECO repairs port paths with 15 ps for it (r11, r12).
 - The mutants of the current draw that survive change no port behaviour
   (verification plan).
 - The SRAM macros have typical views only, so paths through them, and the
