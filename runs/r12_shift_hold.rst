@@ -89,8 +89,27 @@ on M8 and M9, Liberty supplies, area and insertion delays), and the Liberty
 views matched the flat block within 1.17 ps at SS and 0.72 ps at FF;
 ``make scan-sim`` 26 of 26 chains; ``make metrics`` 16 of 16 (macro lead
 31.7 to 53.6 ps at SS, register spread 57.6 ps, port registers within
-15.4 ps at SS and 19.5 ps at FF). The views' SHA-256 sums are in the
-integration notes, section Hand-off views.
+15.4 ps at SS and 19.5 ps at FF); ``make check-floorplan`` 44 of 44;
+``make worst-paths`` and ``make xsim`` pass, and ``make signoff`` ended
+without error. The views' SHA-256 sums are in the integration notes,
+section Hand-off views.
+
+Worst paths (``make worst-paths``): setup at SS as in r11 (+34.4 ps, the
+same ten paths); the vote loop, register to register with no exception,
++133.4 ps at SS (``b1_hit_r2`` to ``r_data[1]`` in vote bank 2)::
+
+    SS HOLD, FIVE WORST
+         +19.0  scan_in[4] -> banks[2].vote_bank.r_data[12]$_SDFF_PP1_/SI
+         +20.0  scan_in[6] -> banks[2].vote_bank.r2_data[47]$_DFF_P_/SI
+         +20.9  pose_out.pose_valid$_SDFF_PP0_ -> solver.n_value[6]$_DFFE_PP_/SI
+         +25.2  keypoint_extract.write_q[5]$_SDFFE_PP0P_ -> keypoint_extract.read_q[0]$_SDFFE_PP0P_/SI
+         +25.2  field_ctrl.pair_low_count[7]$_DFF_P_ -> refiner.lane[0].product_u[7]$_DFF_P_/SI
+    FF HOLD, FIVE WORST
+          +5.0  banks[2].vote_bank.r_data[2]$_SDFF_PP1_ -> banks[3].vote_bank.win_rdata[9]$_DFFE_PP_/SI
+          +6.3  banks[2].vote_bank.r_data[4]$_SDFF_PP1_ -> banks[3].vote_bank.r_data[23]$_SDFF_PP1_/SI
+          +6.6  keypoint_extract.dropped_count_q[12]$_SDFFE_PP0P_ -> regs.dropped_keypoints[12]$_SDFFE_PP0P_/D
+          +6.7  keypoint_extract.store[21][35]$_DFFE_PP_ -> regs.dropped_keypoints[0]$_SDFFE_PP0P_/SI
+          +7.1  keypoint_extract.store[46][46]$_DFFE_PP_ -> keypoint_list.write_addr[7]$_DFFE_PP_/SI
 
 CI (``.ci/run`` with an empty HOME) on a clean clone of 7a34999, which has
 the placement stage of this run, passed in 14 min 40 s: model self-test 39

@@ -38,7 +38,7 @@ changes need a reason from a report, a review or a failing test.
 |---|---|---|---|
 | main clock, SS, func | 1.0 ns | setup met in every mode and corner, +34.4 ps at SS func | `signoff run`, r12 |
 | hold | met at SS, TT, FF | met in both modes: +19.0 ps SS, +14.3 ps TT, +5.0 ps FF | `signoff run`, r12 |
-| vote loop | one cycle, no exception | +133.4 ps at SS, register to register, no exception | `make worst-paths`, r11 |
+| vote loop | one cycle, no exception | +133.4 ps at SS, register to register, no exception | `make worst-paths`, r12 |
 | throughput | 16,384 cycles per field | 16,384 (`FIGURE cycles_per_field`) | bench `workload`, r12 |
 | function on the netlist | bench, equivalence | pass: equivalence, RTL match and the bench on the final netlist | `signoff run`, r12 |
 | hot-bin run | 2,000 consecutive four-vote cycles | 2,304, model-exact | bench `hotbin`, r12 |
@@ -49,7 +49,7 @@ changes need a reason from a report, a review or a failing test.
 | `clk` insertion delay, SS | at most 500 ps | 318.8 to 403.7 ps, registers within 57.6 ps | `make metrics`, r12 |
 | macro clock lead, SS | 25 to 75 ps | 31.7 to 53.6 ps | `make metrics`, r12 |
 | port registers from the mean arrival | within 30 ps | +15.4 ps SS, +19.5 ps FF (`make metrics`); 27.8 ps (sign-off's clocks check, at most 50 ps) | r12 |
-| tree-stage hold buffers | (specification, Clock trees) | 1,571 (r08: 8,518) | r11 |
+| tree-stage hold buffers | (specification, Clock trees) | 1,571 (r08: 8,518) | r11, r12 |
 | routing | no violation, M2 to M7 | 0 kit DRC violations, no open or short, LVS clean | `signoff run`, r12 |
 | slew | 320 ps at SS | no pin over the limit | `signoff run`, r12 |
 | static IR drop | 3% per rail | 2.56% VDD, 2.64% VSS (18.5 mV) at 73.8 mW (TT) | `signoff run`, r12 |
