@@ -25,6 +25,7 @@ r09     0ed2bf3  global route        +7.1      0         +2.3        0         ,
 r10     6638a24  ECO, GDS            +28.5     0         +5.1        0         0    15,216 design
 r11     7a34999  GDS, sign-off       +34.4     0         +5.0        0         0    10,446 cells
 r12     47e46e6  SIGNOFF PASS        +34.4     0         +5.0        0         0    10,448 cells
+r13     47e46e6  release PASS        +34.4     0         +5.0        0         0    10,448 cells
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 
 A comma marks a figure that the stage does not give.

@@ -24,7 +24,11 @@ stages are unchanged) and the whole `signoff run --record` on that database
 gave `SIGNOFF PASS bandicoot_aln: 28 passed` (run record r12), with
 `signoff/pending` empty. The own checks (`scan-sim`, `metrics`,
 `check-floorplan`, `worst-paths`, `make xsim`) and `make views` pass on the
-same database. The `--release` run and its verdict are in run record r13.
+same database. `signoff run --release` on it also gave SIGNOFF PASS (29 checks, nothing
+open; run record r13). Its stages up to detailed routing came from the r11
+build at 7a34999 and were kept at 47e46e6 because their inputs are
+unchanged; `make signoff` has not yet run from an empty `build/` at
+47e46e6 itself.
 The block is flat, so its flat timing is its own timing.
 
 **RTL freeze.** The RTL of commit 497ca67 is frozen, and with it the outline:
