@@ -7,7 +7,9 @@ sign-off's, and the area column of r08 is sign-off's cell area without fill
 and taps. r09 and r10 give the flow's own figures (r09 at global route, r10 after the
 routed ECO), worst over SS, TT and FF, and the design area that the flow
 reports. r11 gives sign-off's figures in ``func``; its one miss was hold in
-``shift`` (-6.0 ps at FF on ``rst_n``). ``signoff.csv`` holds the figures of the last whole sign-off run.
+``shift`` (-6.0 ps at FF on ``rst_n``). r15 is a routing trial on r14's ECO
+input that was stopped before it gave a database. ``signoff.csv`` holds the
+figures of the last whole sign-off run (r14).
 
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 record  commit   stage reached       WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)
@@ -26,6 +28,8 @@ r10     6638a24  ECO, GDS            +28.5     0         +5.1        0         0
 r11     7a34999  GDS, sign-off       +34.4     0         +5.0        0         0    10,446 cells
 r12     47e46e6  SIGNOFF PASS        +34.4     0         +5.0        0         0    10,448 cells
 r13     47e46e6  release PASS        +34.4     0         +5.0        0         0    10,448 cells
+r14     b50c82f  release PASS        +34.4     0         +5.0        0         0    10,448 cells
+r15     b50c82f  ECO route trial     ,         ,         ,           ,         ,    ,
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 
 A comma marks a figure that the stage does not give.

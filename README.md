@@ -11,24 +11,25 @@ emits a 128-bit pose record per field. It is one flat ASAP7 hard macro, top
 
 ![routed layout](doc/bandicoot_aln_routed.png)
 
-The picture is the routed and filled database of run r12 (drawn by
+The picture is the routed and filled database of run r14 (drawn by
 `flow/image.tcl`, reduced to 64 colours): keypoint lists at the west, hash
 banks and vote banks in pairs along the north and south edges, pixel pins
 west, pose pins east, APB and scan south between the south macros, `clk` and
 `rst_n` north. The placed database is `doc/bandicoot_aln_placed.png`.
 
-**Status: signed off, release 1.0 at commit 47e46e6.** `make signoff` built
-the block from an empty build folder (run record r11, commit 7a34999; r12
-remade the ECO stage and everything after it at 47e46e6, whose earlier
-stages are unchanged) and the whole `signoff run --record` on that database
-gave `SIGNOFF PASS bandicoot_aln: 28 passed` (run record r12), with
-`signoff/pending` empty. The own checks (`scan-sim`, `metrics`,
+**Status: signed off, release 1.0 with the flow of commit 47e46e6.**
+`make signoff` built the block from an empty build folder on a clean clone
+of b50c82f, whose flow inputs are those of 47e46e6, and the whole
+`signoff run --record` on that database gave `SIGNOFF PASS bandicoot_aln:
+28 passed` with `signoff/pending` empty (run record r14). The ECO stage of
+that build ran twice: the first call was ended by the kernel's
+out-of-memory killer while a routing trial ran beside it, and the second
+call of the same command remade the ECO stage and everything after it on
+the first call's databases. The own checks (`scan-sim`, `metrics`,
 `check-floorplan`, `worst-paths`, `make xsim`) and `make views` pass on the
-same database. `signoff run --release` on it also gave SIGNOFF PASS (29 checks, nothing
-open; run record r13). Its stages up to detailed routing came from the r11
-build at 7a34999 and were kept at 47e46e6 because their inputs are
-unchanged; `make signoff` has not yet run from an empty `build/` at
-47e46e6 itself.
+same database, and `signoff run --release` on it gave SIGNOFF PASS (run
+record r14). The earlier pass of the same flow (r11 and r12, with r13's
+release run) gave the same figures to within 2.4 ps.
 The block is flat, so its flat timing is its own timing.
 
 **RTL freeze.** The RTL of commit 497ca67 is frozen, and with it the outline:
@@ -40,25 +41,25 @@ changes need a reason from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, SS, func | 1.0 ns | setup met in every mode and corner, +34.4 ps at SS func | `signoff run`, r12 |
-| hold | met at SS, TT, FF | met in both modes: +19.0 ps SS, +14.3 ps TT, +5.0 ps FF | `signoff run`, r12 |
-| vote loop | one cycle, no exception | +133.4 ps at SS, register to register, no exception | `make worst-paths`, r12 |
-| throughput | 16,384 cycles per field | 16,384 (`FIGURE cycles_per_field`) | bench `workload`, r12 |
-| function on the netlist | bench, equivalence | pass: equivalence, RTL match and the bench on the final netlist | `signoff run`, r12 |
-| hot-bin run | 2,000 consecutive four-vote cycles | 2,304, model-exact | bench `hotbin`, r12 |
-| outline | about 1.6:1, 52% | 204.93 x 129.60 um core (1.58:1), 52.0% at the floorplan, 57.3% routed | `signoff run`, r12 |
-| cells | about 50,000 planned, corrected by the first synthesis to 72,038 (REFINE_LANES = 2; 78,911 at 4, r01); at most 1.5 times the plan | 72,028 synthesized, 72,953 standard cells routed | `signoff run`, r12 |
-| SLVT share | at most 32% | 8.7% of standard cells | `make metrics`, r12 |
-| scan | full scan, chains under 500 | 26 chains, at most 468 flops, ordered by clock leaf, all shift a pattern | `make scan-sim`, r12 |
-| `clk` insertion delay, SS | at most 500 ps | 318.8 to 403.7 ps, registers within 57.6 ps | `make metrics`, r12 |
-| macro clock lead, SS | 25 to 75 ps | 31.7 to 53.6 ps | `make metrics`, r12 |
-| port registers from the mean arrival | within 30 ps | +15.4 ps SS, +19.5 ps FF (`make metrics`); 27.8 ps (sign-off's clocks check, at most 50 ps) | r12 |
-| tree-stage hold buffers | (specification, Clock trees) | 1,571 (r08: 8,518) | r11, r12 |
-| routing | no violation, M2 to M7 | 0 kit DRC violations, no open or short, LVS clean | `signoff run`, r12 |
-| slew | 320 ps at SS | no pin over the limit | `signoff run`, r12 |
-| static IR drop | 3% per rail | 2.56% VDD, 2.64% VSS (18.5 mV) at 73.8 mW (TT) | `signoff run`, r12 |
-| function | bench, coverage, mutants | pass: 98.9% lines, 98.6% branches, 96.7% mutants killed | `signoff run`, r12 |
-| no unknown control output after reset | none | none in the four-state run | `make xsim`, r12 |
+| main clock, SS, func | 1.0 ns | setup met in every mode and corner, +34.4 ps at SS func | `signoff run`, r14 |
+| hold | met at SS, TT, FF | met in both modes: +16.6 ps SS, +14.3 ps TT, +5.0 ps FF | `signoff run`, r14 |
+| vote loop | one cycle, no exception | +133.4 ps at SS, register to register, no exception | `make worst-paths`, r14 |
+| throughput | 16,384 cycles per field | 16,384 (`FIGURE cycles_per_field`) | bench `workload`, r14 |
+| function on the netlist | bench, equivalence | pass: equivalence, RTL match and the bench on the final netlist | `signoff run`, r14 |
+| hot-bin run | 2,000 consecutive four-vote cycles | 2,304, model-exact | bench `hotbin`, r14 |
+| outline | about 1.6:1, 52% | 204.93 x 129.60 um core (1.58:1), 52.0% at the floorplan, 57.3% routed | `signoff run`, r14 |
+| cells | about 50,000 planned, corrected by the first synthesis to 72,038 (REFINE_LANES = 2; 78,911 at 4, r01); at most 1.5 times the plan | 72,028 synthesized, 72,953 standard cells routed | `signoff run`, r14 |
+| SLVT share | at most 32% | 8.7% of standard cells | `make metrics`, r14 |
+| scan | full scan, chains under 500 | 26 chains, at most 468 flops, ordered by clock leaf, all shift a pattern | `make scan-sim`, r14 |
+| `clk` insertion delay, SS | at most 500 ps | 318.8 to 403.6 ps, registers within 57.4 ps | `make metrics`, r14 |
+| macro clock lead, SS | 25 to 75 ps | 31.6 to 53.6 ps | `make metrics`, r14 |
+| port registers from the mean arrival | within 30 ps | +15.3 ps SS, +19.5 ps FF (`make metrics`); 31.2 ps (sign-off's clocks check, at most 50 ps) | r14 |
+| tree-stage hold buffers | (specification, Clock trees) | 1,571 (r08: 8,518) | r11, r14 |
+| routing | no violation, M2 to M7 | 0 kit DRC violations, no open or short, LVS clean | `signoff run`, r14 |
+| slew | 320 ps at SS | no pin over the limit | `signoff run`, r14 |
+| static IR drop | 3% per rail | 2.56% VDD, 2.64% VSS (18.5 mV) at 73.8 mW (TT) | `signoff run`, r14 |
+| function | bench, coverage, mutants | pass: 98.9% lines, 98.6% branches, 96.7% mutants killed | `signoff run`, r14 |
+| no unknown control output after reset | none | none in the four-state run | `make xsim`, r14 |
 
 Figures name the run record in `runs/` that made them. Commit and date are in
 that record.
@@ -123,21 +124,29 @@ Verilator, Icarus Verilog, KLayout (the GDS stream), Python 3 with NumPy.
 
 `signoff/pending` is empty. Open beyond sign-off:
 
-- The ECO stage's detailed route works over the whole block: 30 minutes for
-  57 nets in r12. It reroutes the clock nets too and leaves 205 places where
-  they keep only the kit's spacing, not their non-default rule's wider one;
-  the stage does not fail on these router markers, and sign-off's DRC on the
-  kit's rules passes (run records r11, r12).
-- The router stops on DRT-1231 at the SE pin of
-  `pose_out.pose_data[68]` in every ECO so far. The error comes in the
-  router's second iteration, on an untouched pin; its reason was not found,
-  and the stage routes that pin's net anew (r09, r11, r12).
+- The ECO stage's detailed route works over the whole block, because the
+  router builds every net again at each call: about an hour for 57 nets in
+  r14, with the retry below. Routing only the changed nets (their guides
+  alone) still costs pin access and two passes over the block, an
+  estimated 25 minutes at 12 threads, and left three M2 shorts that it did not clear
+  (run record r15), so the flow keeps the whole-block route.
+- The whole-block ECO route ends with about 200 router markers where the
+  clock nets' pin shapes keep only the kit's spacing, not their
+  non-default rule's wider one; the stage does not fail on them, and
+  sign-off's DRC on the kit's rules passes (r12, r14). Routing only the
+  changed nets, with the rule off the untouched clock nets for the route,
+  gave none on M1, where most of them lie (r15).
+- The router stops on DRT-1231 at the SE pin of `pose_out.pose_data[68]`
+  in every whole-block ECO so far, and the stage routes that pin's net anew.
+  A worker edge of the router's iteration 2 leaves 29 nm of the pin in a
+  worker while its access point lies beyond the edge (r15); why the first
+  detailed route passes the same edge was not established.
 - Global routing's estimate put the loads of two high-fanout placement
   buffers at 193 ps where the routed block gives 334 ps, so the ECO adds
   two buffers for slew each time (r11).
 - Port-path hold rests on the port delays' reference register, which can
   differ by one register (about 10 ps) between the flow and sign-off; the
-  ECO repairs port paths with 15 ps for it (r11, r12).
+  ECO repairs port paths with 15 ps for it (r11, r12, r14).
 - The mutants of the current draw that survive change no port behaviour
   (verification plan).
 - The SRAM macros have typical views only, so paths through them, and the
