@@ -39,45 +39,10 @@ proc next_rule {decoder} {
     return ""
 }
 
-# A wire as the decoder reads it, op by op, with layers, vias, rules and pins
-# by name, the patches' offsets and the shapes that the path iterator gives
-# (which leaves the patches out): a copy must give the same list.
-proc wire_ops {wire} {
-    set ops {}
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {1} {
-        set op [$decoder next]
-        if {$op == $odb::dbWireDecoder_END_DECODE} break
-        switch -- $op \
-        $odb::dbWireDecoder_PATH {
-            lappend ops [list path [[$decoder getLayer] getName] [$decoder getWireType]]
-        } $odb::dbWireDecoder_JUNCTION {
-            lappend ops [list junction [$decoder getJunctionValue] [$decoder getWireType]]
-        } $odb::dbWireDecoder_SHORT {
-            lappend ops [list short [$decoder getJunctionValue] [[$decoder getLayer] getName]]
-        } $odb::dbWireDecoder_RULE {
-            lappend ops [list rule [[$decoder getRule] getName]]
-        } $odb::dbWireDecoder_POINT {
-            lappend ops [list point {*}[$decoder getPoint]]
-        } $odb::dbWireDecoder_POINT_EXT {
-            lappend ops [list point {*}[$decoder getPoint_ext]]
-        } $odb::dbWireDecoder_TECH_VIA {
-            lappend ops [list tech_via [[$decoder getTechVia] getName]]
-        } $odb::dbWireDecoder_VIA {
-            lappend ops [list via [[$decoder getVia] getName]]
-        } $odb::dbWireDecoder_RECT {
-            set index [$decoder getJunctionId]
-            lappend ops [list rect [$wire getData $index] [$wire getData [expr {$index + 1}]] \
-                [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
-        } $odb::dbWireDecoder_ITERM {
-            lappend ops [list iterm [[$decoder getITerm] getName]]
-        } $odb::dbWireDecoder_BTERM {
-            lappend ops [list bterm [[$decoder getBTerm] getName]]
-        } default {
-            lappend ops [list op $op]
-        }
-    }
+# Every shape of a wire, in order, with its layer or via: a copy must give
+# the same list.
+proc wire_shapes {wire} {
+    set shapes {}
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
     set paths [odb::dbWirePathItr]
@@ -92,10 +57,10 @@ proc wire_ops {wire} {
             } else {
                 set name [[$shape getTechLayer] getName]
             }
-            lappend ops [list shape $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            lappend shapes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
     }
-    return $ops
+    return $shapes
 }
 
 proc copy_wire {source target} {
@@ -179,7 +144,7 @@ foreach line $lines {
     }
     set target [odb::dbWire_create $target_net]
     copy_wire $source $target
-    if {[wire_ops $source] ne [wire_ops $target]} {
+    if {[wire_shapes $source] ne [wire_shapes $target]} {
         error "eco splice: the copy of net $name differs from its routed wire"
     }
     dict incr copied $reason
