@@ -13,7 +13,7 @@ report_eco_state before
 # REPAIR
 # Setup repair removes and clones no cell, so that every changed net is one that
 # an added or resized cell touches. Every placed cell is held firm during
-# repair, and the ECO placement session holds every cell that no session changed, so
+# repair, and the routing session holds every cell that no session changed, so
 # that legalization places only the cells that repair adds or resizes. A
 # neighbour moved under its routed wires kept its old access points in the
 # router, which then stopped on its pins (DRT-1231).
@@ -36,7 +36,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # CHANGES
-# The cells that this session added or resized, for the ECO placement session (eco_place.tcl).
+# The cells that this session added or resized, for the routing session.
 foreach inst $held { $inst setPlacementStatus PLACED }
 write_changes $flow_dir/reports/eco_repair.txt $masters_before
 write_db $flow_dir/5_3_repair.odb

@@ -58,7 +58,7 @@ set_false_path -hold -from [all_registers -clock_pins] -to [all_registers -data_
 repair_timing -hold -hold_margin $port_hold_margin
 hold_state "after, port paths alone"
 
-# The cells that this session added or resized, for the ECO placement session (eco_place.tcl).
+# The cells that this session added or resized, for the routing session.
 foreach inst $held { $inst setPlacementStatus PLACED }
 write_changes $flow_dir/reports/eco_hold_${mode}_$corner.txt $masters_before
 write_db $::env(ECO_OUT)

@@ -102,8 +102,7 @@ cts: $(FLOW_DIR)/4_2_cts_repair.odb
 # ROUTING
 STAMP_INPUTS_5_1_global_route = flow/global_route.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc
 STAMP_INPUTS_5_2_detail_route = flow/detail_route.tcl flow/settings.tcl
-STAMP_INPUTS_5_3_eco = flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_place.tcl flow/eco_route_changed.tcl \
-  flow/eco_splice.tcl flow/eco_report.tcl \
+STAMP_INPUTS_5_3_eco = flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_report.tcl \
   flow/corners.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 
 $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_2_cts_repair.odb $(FLOW_DIR)/stamps/5_1_global_route.md5
@@ -113,10 +112,8 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/stamps/5
 	set -o pipefail; $(OPENROAD_RUN) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_2_detail_route.log
 
 # The ECO: extraction, repair at SS, TT and FF together, hold repair at each
-# corner alone in each mode, then placement of what changed, routing of the
-# changed nets alone with every other net held (up to three rounds, each of
-# which may give the held nets at its markers back to the router), the routed
-# wires copied into the placed database, and extraction again for the slack after.
+# corner alone in each mode, then placement and routing of what changed, and extraction again
+# for the slack after.
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/5_3_eco.md5
 	set -o pipefail; $(OPENROAD_RUN) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_extract.log
 	set -o pipefail; $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_repair.log
@@ -125,15 +122,7 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/5_3_eco.md
 	  ECO_MODE=$$mode ECO_CORNER=$$corner ECO_IN=$(FLOW_DIR)/5_3_hold.odb ECO_OUT=$(FLOW_DIR)/5_3_hold.odb \
 	    $(OPENROAD_RUN) flow/eco_hold.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_hold_$${mode}_$$corner.log || exit 1; \
 	done; done
-	set -o pipefail; $(OPENROAD_RUN) flow/eco_place.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_place.log
-	rm -f $(FLOW_DIR)/reports/eco_nets_released.txt $(FLOW_DIR)/reports/eco_route_status.txt
-	set -o pipefail; for round in 1 2 3; do \
-	  ECO_ROUND=$$round $(OPENROAD_RUN) flow/eco_route_changed.tcl 2>&1 \
-	    | tee $(FLOW_DIR)/logs/5_3_eco_route_$$round.log || exit 1; \
-	  grep -qx routed $(FLOW_DIR)/reports/eco_route_status.txt && break; \
-	  grep -qx again $(FLOW_DIR)/reports/eco_route_status.txt || exit 1; \
-	done; grep -qx routed $(FLOW_DIR)/reports/eco_route_status.txt
-	set -o pipefail; $(OPENROAD_RUN) flow/eco_splice.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_splice.log
+	set -o pipefail; $(OPENROAD_RUN) flow/eco_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log
 	set -o pipefail; EXTRACT_DB=$(FLOW_DIR)/5_3_eco.odb $(OPENROAD_RUN) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_extract.log
 	set -o pipefail; $(OPENROAD_RUN) flow/eco_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_report.log
 

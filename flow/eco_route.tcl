@@ -1,11 +1,11 @@
 source flow/settings.tcl
 
-# ECO PLACEMENT
+# ECO ROUTING
 # The repair session (eco.tcl, SS, TT and FF together) and the one-corner hold
-# sessions (eco_hold.tcl) changed cells only. This session places what they
-# changed and takes the wires of the nets that they touched; eco_route_changed.tcl
-# routes those nets and eco_splice.tcl puts their wires into this database.
+# sessions (eco_hold.tcl) changed cells only; this session places and routes
+# what they changed.
 read_db $flow_dir/5_3_hold.odb
+read_timing
 set block [ord::get_db_block]
 
 # CHANGES
@@ -57,11 +57,6 @@ close $report
 puts [format "eco changes: %d cells added, %d resized, %d removed, %d nets to route" \
     [llength $added] [llength $resized] $removed [dict size $changed_nets]]
 
-# The repair sessions remove no cell (eco.tcl). A removed cell would leave
-# wires to pins that are gone on nets that no list names, which the routing
-# of the changed nets alone would not mend.
-if {$removed > 0} { error "eco: $removed cells removed; only added and resized cells can be routed" }
-
 # Every cell that no session changed is held firm, so that legalization places
 # only the added and resized ones.
 set held {}
@@ -72,18 +67,60 @@ foreach inst [$block getInsts] {
     }
 }
 
-# LEGALIZATION
+# The incremental router routes the nets that change while it listens. The
+# cells were changed in the earlier sessions, so each changed net's pins are
+# connected again here, which is the change that it hears.
+global_route -start_incremental
+foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# LEGALIZATION AND ROUTING
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# The wires of every net whose pins changed go.
+# The wires of every net whose pins changed go, so that the router builds them
+# again from the new guides.
 foreach name [dict keys $changed_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-set channel [open $flow_dir/reports/eco_nets.txt w]
-foreach name [lsort [dict keys $changed_nets]] { puts $channel $name }
-close $channel
-write_db $flow_dir/5_3_eco_place.odb
-write_def $flow_dir/5_3_eco_place.def
+global_route -end_incremental
+
+if {[llength $added] + [llength $resized] + $removed > 0} {
+    # The router can stop on a pin of an untouched cell that has a single
+    # access point, which it then judges against the net's own routed wire
+    # (DRT-1231). The error names only its code, so the pin is read from the
+    # stage's log, and that net is routed anew.
+    set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
+    set route_args [list -output_drc $flow_dir/reports/eco_drc.rpt -verbose 1]
+    set rerouted {}
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route {*}$route_args} message]} break
+        set pin_name ""
+        if {[file exists $flow_dir/logs/5_3_eco.log]} {
+            set log [open $flow_dir/logs/5_3_eco.log]
+            foreach {match name} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
+                set pin_name $name
+            }
+            close $log
+        }
+        if {$attempt == 4 || $pin_name eq "" || $pin_name in $rerouted} { error $message }
+        lappend rerouted $pin_name
+        set net [[$block findITerm $pin_name] getNet]
+        puts "eco: no access point on $pin_name, routing [$net getName] anew"
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    if {[check_antennas]} {
+        repair_antennas -ratio_margin 30
+        detailed_route {*}$route_args
+    }
+    check_antennas -report_file $flow_dir/reports/eco_antennas.rpt
+}
+
+write_db $flow_dir/5_3_eco.odb
