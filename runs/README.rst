@@ -8,7 +8,10 @@ and taps. r09 and r10 give the flow's own figures (r09 at global route, r10 afte
 routed ECO), worst over SS, TT and FF, and the design area that the flow
 reports. r11 gives sign-off's figures in ``func``; its one miss was hold in
 ``shift`` (-6.0 ps at FF on ``rst_n``). r15 is a routing trial on r14's ECO
-input that was stopped before it gave a database. ``signoff.csv`` holds the
+input that was stopped before it gave a database. r16 and r17 routed
+the ECO's changed nets alone; their DRC column counts sign-off's six
+corner-spacing markers of ``routing`` and one of the kit's deck; their
+``slack`` check passed (36 of 36 items), and its figures were not read. ``signoff.csv`` holds the
 figures of the last whole sign-off run (r14).
 
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
@@ -30,6 +33,8 @@ r12     47e46e6  SIGNOFF PASS        +34.4     0         +5.0        0         0
 r13     47e46e6  release PASS        +34.4     0         +5.0        0         0    10,448 cells
 r14     b50c82f  release PASS        +34.4     0         +5.0        0         0    10,448 cells
 r15     b50c82f  ECO route trial     ,         ,         ,           ,         ,    ,
+r16     271a8b0  SIGNOFF FAIL        ,         ,         ,           0         7    ,
+r17     621ba87  SIGNOFF FAIL        ,         ,         ,           0         7    ,
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 
 A comma marks a figure that the stage does not give.

@@ -126,21 +126,24 @@ Verilator, Icarus Verilog, KLayout (the GDS stream), Python 3 with NumPy.
 
 - The ECO stage's detailed route works over the whole block, because the
   router builds every net again at each call: about an hour for 57 nets in
-  r14, with the retry below. Routing only the changed nets (their guides
-  alone) still costs pin access and two passes over the block, an
-  estimated 25 minutes at 12 threads, and left three M2 shorts that it did not clear
-  (run record r15), so the flow keeps the whole-block route.
+  r14, with the retry below (r15). Routing the changed nets alone, with
+  every other net held as special wiring in a session read from a DEF,
+  took the ECO stage from 85 to 26.5 minutes, but sign-off failed on six
+  corner-spacing pairs between the ECO's wires and held nets, which the
+  router did not mark against special wiring (run records r16, r17), so
+  the flow keeps the whole-block route.
 - The whole-block ECO route ends with about 200 router markers where the
   clock nets' pin shapes keep only the kit's spacing, not their
   non-default rule's wider one; the stage does not fail on them, and
-  sign-off's DRC on the kit's rules passes (r12, r14). Routing only the
-  changed nets, with the rule off the untouched clock nets for the route,
-  gave none on M1, where most of them lie (r15).
+  sign-off's DRC on the kit's rules passes (r12, r14). Why the second
+  route of the same clock nets marks them was not established.
 - The router stops on DRT-1231 at the SE pin of `pose_out.pose_data[68]`
   in every whole-block ECO so far, and the stage routes that pin's net anew.
-  A worker edge of the router's iteration 2 leaves 29 nm of the pin in a
-  worker while its access point lies beyond the edge (r15); why the first
-  detailed route passes the same edge was not established.
+  The likely cause, partly inferred, is the router's worker set-up: from
+  iteration 1 it reruns only
+  workers with markers, and one of the non-default-rule markers above lies
+  in the iteration-2 worker whose edge holds 29 nm of that pin and none of
+  its access points (r16). It is not fixed in the flow.
 - Global routing's estimate put the loads of two high-fanout placement
   buffers at 193 ps where the routed block gives 334 ps, so the ECO adds
   two buffers for slew each time (r11).
