@@ -11,7 +11,10 @@ reports. r11 gives sign-off's figures in ``func``; its one miss was hold in
 input that was stopped before it gave a database. r16 and r17 routed
 the ECO's changed nets alone; their DRC column counts sign-off's six
 corner-spacing markers of ``routing`` and one of the kit's deck; their
-``slack`` check passed (36 of 36 items), and its figures were not read. ``signoff.csv`` holds the
+``slack`` check passed (36 of 36 items), and its figures were not read. r18
+routed the same ECO's nets in rounds checked by the router's DRC, on the
+working tree of 2f20c7f with the trial patches of ``runs/r18_scripts``; no
+variant ended clean and no sign-off run was made. ``signoff.csv`` holds the
 figures of the last whole sign-off run (r14).
 
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
@@ -35,6 +38,7 @@ r14     b50c82f  release PASS        +34.4     0         +5.0        0         0
 r15     b50c82f  ECO route trial     ,         ,         ,           ,         ,    ,
 r16     271a8b0  SIGNOFF FAIL        ,         ,         ,           0         7    ,
 r17     621ba87  SIGNOFF FAIL        ,         ,         ,           0         7    ,
+r18     2f20c7f  ECO route trial     ,         ,         ,           ,         ,    ,
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 
 A comma marks a figure that the stage does not give.

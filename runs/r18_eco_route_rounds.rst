@@ -1,0 +1,117 @@
+ECO route of the changed nets in checked rounds, r18: not converged
+==================================================================
+
+r16 and r17 routed the ECO's changed nets alone, with every untouched net
+held as special wiring, and failed sign-off on six corner-spacing pairs
+between the ECO's wires and held nets. r18 adds a check after each routing
+round and routes again what the check finds, to see whether such rounds end
+clean in a few minutes. They did not; the flow keeps the whole-block ECO
+route of release 1.0 (``flow/`` is unchanged by this record).
+
+Set-up
+------
+
+All trials started from r16's ECO placement (``5_3_eco_place.odb`` and its
+DEF, made from a copy of r14's build: 29 cells added, 57 nets to route) in a
+scratch folder, on the working tree of commit 2f20c7f with the trial
+scripts below, at eight threads unless stated. The scripts are kept as
+patches in ``runs/r18_scripts`` (not applied by make):
+``kept_nets.patch`` takes r16's three scripts and ``flow/flow.mk`` to the
+last variant (D below); ``keepouts.patch`` takes that variant's routing and
+splice scripts to variant C.
+
+Each round is two sessions:
+
+- a routing session that reads the DEF of the last round's result, takes
+  the wires of the round's nets, holds the other nets as special wiring and
+  routes globally and in detail (iterations 0 to 4 from C3 on; 10 and 8
+  before);
+- a splice session that copies the routed wires op by op into the last
+  round's database, then runs the router's own DRC (``drt::check_drc``) in
+  boxes around every routed wire (its bounding box and half a micron,
+  boxes merged when their union costs less than another call), on the
+  database where every net is an ordinary net, and writes the next round's
+  nets from the markers that name a net or a cell of the ECO.
+
+The check
+---------
+
+On r16's spliced database the check marks the six pairs that sign-off
+marked, and no others of the ECO; on r14's signed-off database the same
+boxes give only markers of single untouched nets (``_000761_``,
+``net4470``), which sign-off does not flag. A call of the check takes about
+5 s before it looks at any metal: 60 boxes, one per net, took 300 s at
+eight threads; the merged boxes (5 in round 1, 611 um2) took 35 to 42 s.
+
+Variants and results
+--------------------
+
+==========  ==========================================  ==================================
+variant     nets of the next round                       nets routed per round
+==========  ==========================================  ==================================
+A           every ordinary net at an ECO marker          57, 16, 11, 13 (stopped)
+C1          the ECO's nets at a marker, with a           57, 10, 5 (stopped: markers at
+            keep-out (marker box and 30 nm) in the       keep-outs kept nets in the list)
+            next routing session; every net at a
+            router marker
+C2          C1, router markers at keep-outs left out     57, 10, 4 (stopped)
+C3          C2, and the untouched net too when the       57, 10, 5, 3, 3, 5 after round 5
+            same pair meets again
+D1          round 1 keeps every net without a            round 1 stopped in iteration 0
+            non-default rule within a micron of the
+            pins of a net to route as an ordinary net
+            with its wire and no guide (2,643 nets)
+D2, D3      D1 from round 2 only (2,592 nets; D3:        round 2 stopped in iteration 0
+            within half a micron of the last round's
+            shapes, 2,041 nets)
+==========  ==========================================  ==================================
+
+Round 1 is the same in every variant: 3 min 17 s to 4 min 21 s of routing
+with the router's own 3 M2 shorts against held nets
+(``clknet_3_4__leaf_apb_pclk``, ``net3546``, ``net4544``), then 19 check
+markers, 9 of them the ECO's: the 3 shorts, r16's six corner-spacing
+pairs and one more (``net6761`` and ``apb_paddr[9]``, M3).
+
+- A: every net routed again meets new held nets at corners
+  (``net4169`` against ``_061157_`` and ``_048048_``, ``net3164`` against
+  ``_020372_``, ``net6700`` and ``_039324_``), so the list did not shrink.
+- C: a net at its own pin cannot leave the spot; the router left spacing
+  markers against the keep-outs of ``net6740``, ``net6741``, ``net6752`` and
+  ``net6762``, and ``net6740`` met ``net3406`` at the next track
+  (19.067, 96.822 um) after the keep-out at (19.067, 96.786 um). Released
+  by C3, ``net3406`` (a long net) then shorted with ``net3883`` and
+  ``net3165``, and ``net6762``, moved round after round, ended against
+  ``VSS`` (M3 metal spacing at 115.815, 2.717 um). A routing session took
+  2 min 10 s to 6 min 48 s; the router's first stubborn-tiles sweep
+  (iteration 5) alone took 2 min 54 s for ten nets, hence the cap at
+  iteration 4.
+- D: a kept net costs pin access on its cells: 5 min 30 s (43 CPU minutes)
+  in D1 and 6 min 39 s (53 CPU minutes) in D2, against 5 to 11 s with every
+  net held; then iteration 0 ran at 14 to 15 GB and had 92 markers at 30%
+  (D1) and 206 at 80% after 6 min 41 s (D2). D3 spent 8 min 43 s at six
+  threads in pin access. All three were stopped.
+
+What the router does not see
+----------------------------
+
+The router's DRC on a routing session's database (every untouched net
+special) gives no marker in a box around ``net6740``/``net3406`` or around
+``net6741``/``_061060_``; on the spliced database it marks both. Made
+special in the spliced database, ``net3406`` alone is still marked against
+``net6740``; with the 207 nets whose pins lie within a few microns of that
+spot made special, the marker goes, while with every net but ``net6740``
+and ``net6741`` made special (in the database, not from a DEF) the
+``_061060_`` pair is still marked and the ``net3406`` pair is not. So the
+router's corner check depends on which neighbouring metal is special, not
+only on the pair; the rule in the router that does this was not found. A
+net's shapes turned into obstructions are not marked either.
+
+Result
+------
+
+Routing the changed nets in checked rounds does not end clean in a bounded
+number of rounds on r14's ECO: the check is sound, but every net routed
+again can meet held metal that the router does not judge, and letting the
+router judge the neighbours costs as much as the whole-block route's pin
+access. The ECO stage keeps release 1.0's whole-block route (about an hour
+in r14) with its DRT-1231 retry. No sign-off run was made in r18.

@@ -130,8 +130,15 @@ Verilator, Icarus Verilog, KLayout (the GDS stream), Python 3 with NumPy.
   every other net held as special wiring in a session read from a DEF,
   took the ECO stage from 85 to 26.5 minutes, but sign-off failed on six
   corner-spacing pairs between the ECO's wires and held nets, which the
-  router did not mark against special wiring (run records r16, r17), so
-  the flow keeps the whole-block route.
+  router did not mark against special wiring (run records r16, r17).
+  Rounds that check the routed nets with the router's own DRC on the
+  spliced database (which marks those six pairs) and route again what it
+  finds did not end clean in the rounds run (at most five), whether the
+  next round took the held nets at markers, keep-outs over the markers,
+  or kept the neighbouring nets as ordinary nets (which costs the pin
+  access of a whole-block route); the router's corner check depends on which
+  neighbouring metal is special (run record r18). So the flow keeps the
+  whole-block route.
 - The whole-block ECO route ends with about 200 router markers where the
   clock nets' pin shapes keep only the kit's spacing, not their
   non-default rule's wider one; the stage does not fail on them, and
