@@ -64,6 +64,9 @@ D1          round 1 keeps every net without a            round 1 stopped in iter
 D2, D3      D1 from round 2 only (2,592 nets; D3:        round 2 stopped in iteration 0
             within half a micron of the last round's
             shapes, 2,041 nets)
+E           round 1 with every untouched net an          round 1 stopped in iteration 0
+            ordinary net whose DEF wiring is FIXED
+            instead of ROUTED (72,487 nets), no guide
 ==========  ==========================================  ==================================
 
 Round 1 is the same in every variant: 3 min 17 s to 4 min 21 s of routing
@@ -90,6 +93,11 @@ pairs and one more (``net6761`` and ``apb_paddr[9]``, M3).
   net held; then iteration 0 ran at 14 to 15 GB and had 92 markers at 30%
   (D1) and 206 at 80% after 6 min 41 s (D2). D3 spent 8 min 43 s at six
   threads in pin access. All three were stopped.
+- E: global routing took the 57 nets alone, but pin access covered the
+  whole block (8 min 20 s, 66 CPU minutes) and iteration 0 reached 30%
+  after 6 min 46 s at 25 GB with 35 markers; stopped. Its DEF was edited by
+  a one-off script (every ``+ ROUTED`` of an untouched net made
+  ``+ FIXED``), not kept.
 
 What the router does not see
 ----------------------------
@@ -112,6 +120,6 @@ Result
 Routing the changed nets in checked rounds does not end clean in a bounded
 number of rounds on r14's ECO: the check is sound, but every net routed
 again can meet held metal that the router does not judge, and letting the
-router judge the neighbours costs as much as the whole-block route's pin
-access. The ECO stage keeps release 1.0's whole-block route (about an hour
+router judge the neighbours (as kept or FIXED ordinary nets) costs as much
+as the whole-block route's pin access and more memory. The ECO stage keeps release 1.0's whole-block route (about an hour
 in r14) with its DRT-1231 retry. No sign-off run was made in r18.
