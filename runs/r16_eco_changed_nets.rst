@@ -75,6 +75,10 @@ at 8 threads (5 min 15 s) and was stopped.
 DRT-1231
 --------
 
+(The account below was tested in run record r18 and does not hold: the
+marker lies 0.21 um outside that worker, and in the block's first route
+the same worker had markers going into iteration 2 and did not stop.)
+
 In r14's whole-block ECO route, the router's iteration 2 (workers of seven
 global-routing cells with an offset of five) stopped on the SE pin of
 ``pose_out.pose_data[68]``. Its access point is the same in

@@ -114,6 +114,37 @@ router's corner check depends on which neighbouring metal is special, not
 only on the pair; the rule in the router that does this was not found. A
 net's shapes turned into obstructions are not marked either.
 
+DRT-1231 again
+--------------
+
+Two more runs on a copy of r14's build, at twelve threads, wrote the
+router's markers after each iteration (``-drc_report_iter_step 1``) and
+stopped after iteration 2:
+
+- e1, release 1.0's ECO route (``flow/eco_route.tcl`` without its retry)
+  on r14's ``5_3_hold.odb``: 300 markers after iteration 0, 204 after
+  iteration 1, and DRT-1231 on the SE pin of ``pose_out.pose_data[68]``
+  in iteration 2, as in r14. So the error repeats.
+- e2, the block's first detailed route (``flow/detail_route.tcl``'s
+  call) on r14's ``5_1_global_route.odb``: 23,262 markers after iteration
+  0, 2,683 after iteration 1, and iteration 2 ended with 1,609 and no
+  error.
+
+The pin (M1 and M2, x = 204.601 to 205.640 um, y = 103.4 to 103.6 um) lies
+in the iteration-2 worker of x = 200.64 to 204.63 um and y = 100.89 to
+104.88 um (seven global-routing cells of 0.57 um, offset by five). After
+iteration 1 of e1 the only markers within about 5 um are the non-default
+spacing markers of ``clknet_0_solver.clock_gate.gated_clk`` at
+(202.30, 100.68) um, 0.21 um below that worker. After iteration 1 of e2
+there are markers inside it, for example ``_006479_`` against ``VDD``
+(M3, 202.43, 103.43 um) and an end-of-line pair of ``_005758_`` and
+``_005759_`` (M2, 200.65, 102.13 um), and iteration 2 passed. So r16's
+account (the ECO's non-default markers make that worker run, and a worker
+that runs stops on the pin) does not hold: the worker had work in the
+first route too and did not stop, and r16 put the ECO's marker inside the
+worker, which it is not. What differs in the ECO's session was not found;
+the stage still routes that pin's net anew.
+
 Result
 ------
 

@@ -145,12 +145,11 @@ Verilator, Icarus Verilog, KLayout (the GDS stream), Python 3 with NumPy.
   sign-off's DRC on the kit's rules passes (r12, r14). Why the second
   route of the same clock nets marks them was not established.
 - The router stops on DRT-1231 at the SE pin of `pose_out.pose_data[68]`
-  in every whole-block ECO so far, and the stage routes that pin's net anew.
-  The likely cause, partly inferred, is the router's worker set-up: from
-  iteration 1 it reruns only
-  workers with markers, and one of the non-default-rule markers above lies
-  in the iteration-2 worker whose edge holds 29 nm of that pin and none of
-  its access points (r16). It is not fixed in the flow.
+  in every whole-block ECO so far (again in r18's e1), and the stage routes
+  that pin's net anew. The cause is not found: r16's account (the ECO's
+  non-default-rule markers make the iteration-2 worker that cuts the pin
+  run) was tested in r18 and does not hold, since in the block's first
+  route the same worker had markers going into iteration 2 and passed.
 - Global routing's estimate put the loads of two high-fanout placement
   buffers at 193 ps where the routed block gives 334 ps, so the ECO adds
   two buffers for slew each time (r11).
