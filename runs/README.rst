@@ -14,7 +14,10 @@ corner-spacing markers of ``routing`` and one of the kit's deck; their
 ``slack`` check passed (36 of 36 items), and its figures were not read. r18
 routed the same ECO's nets in rounds checked by the router's DRC, on the
 working tree of 2f20c7f with the trial patches of ``runs/r18_scripts``; no
-variant ended clean and no sign-off run was made. ``signoff.csv`` holds the
+variant ended clean and no sign-off run was made. r19 routed the same ECO
+in windows with the trial patch ``runs/r19_scripts/windows.patch``; the
+router's check of the block found eight new markers, and no sign-off run
+was made. ``signoff.csv`` holds the
 figures of the last whole sign-off run (r14).
 
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
@@ -39,6 +42,7 @@ r15     b50c82f  ECO route trial     ,         ,         ,           ,         ,
 r16     271a8b0  SIGNOFF FAIL        ,         ,         ,           0         7    ,
 r17     621ba87  SIGNOFF FAIL        ,         ,         ,           0         7    ,
 r18     2f20c7f  ECO route trial     ,         ,         ,           ,         ,    ,
+r19     d4c4672  ECO route trial     ,         ,         ,           ,         ,    ,
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 
 A comma marks a figure that the stage does not give.

@@ -137,7 +137,13 @@ Verilator, Icarus Verilog, KLayout (the GDS stream), Python 3 with NumPy.
   next round took the held nets at markers, keep-outs over the markers,
   or kept the neighbouring nets as ordinary nets (which costs the pin
   access of a whole-block route); the router's corner check depends on which
-  neighbouring metal is special (run record r18). So the flow keeps the
+  neighbouring metal is special (run record r18). Routing windows cut
+  down to the ECO's neighbourhood (die and routing grid set to each
+  window, every net wholly in a window routed, the rest held as ordinary
+  nets) took pin access and routing to minutes a window, but the router's
+  check of the block then marked eight new pairs and end-of-line spots that
+  the window's router had passed; its verdict on a corner changed with the
+  held net's wire beyond the window (run record r19). So the flow keeps the
   whole-block route.
 - The whole-block ECO route ends with about 200 router markers where the
   clock nets' pin shapes keep only the kit's spacing, not their
@@ -146,10 +152,12 @@ Verilator, Icarus Verilog, KLayout (the GDS stream), Python 3 with NumPy.
   route of the same clock nets marks them was not established.
 - The router stops on DRT-1231 at the SE pin of `pose_out.pose_data[68]`
   in every whole-block ECO so far (again in r18's e1), and the stage routes
-  that pin's net anew. The cause is not found: r16's account (the ECO's
-  non-default-rule markers make the iteration-2 worker that cuts the pin
-  run) was tested in r18 and does not hold, since in the block's first
-  route the same worker had markers going into iteration 2 and passed.
+  that pin's net anew. r19 reproduced the error in a window: it comes where
+  a worker holds part of a pin but not its access point, on a net whose
+  wire the router read from the database rather than routed, and it went
+  when the grid moved by one cell or the net was routed in the session.
+  The r14 pin has the same arrangement. Why the router fails on read wires
+  there is inside the router and was not found, so the retry stays.
 - Global routing's estimate put the loads of two high-fanout placement
   buffers at 193 ps where the routed block gives 334 ps, so the ECO adds
   two buffers for slew each time (r11).
