@@ -102,7 +102,8 @@ cts: $(FLOW_DIR)/4_2_cts_repair.odb
 # ROUTING
 STAMP_INPUTS_5_1_global_route = flow/global_route.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc
 STAMP_INPUTS_5_2_detail_route = flow/detail_route.tcl flow/settings.tcl
-STAMP_INPUTS_5_3_eco = flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_report.tcl \
+STAMP_INPUTS_5_3_eco = flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_place.tcl flow/eco_common.tcl \
+  flow/eco_window.tcl flow/eco_windows.sh flow/eco_splice.tcl flow/eco_route.tcl flow/eco_report.tcl \
   flow/corners.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 
 $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_2_cts_repair.odb $(FLOW_DIR)/stamps/5_1_global_route.md5
@@ -112,8 +113,13 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/stamps/5
 	set -o pipefail; $(OPENROAD_RUN) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_2_detail_route.log
 
 # The ECO: extraction, repair at SS, TT and FF together, hold repair at each
-# corner alone in each mode, then placement and routing of what changed, and extraction again
-# for the slack after.
+# corner alone in each mode, placement of what changed, routing of windows
+# around it, and extraction again for the slack after. When the windows cannot
+# serve (a removed cell, windows over a quarter of the die, a window's route
+# failing, a change to a held wire other than a patch, or a new router marker
+# or antenna violation), the whole block is routed again as in release 1.0.
+ECO_WINDOW_THREADS := 2
+ECO_WINDOW_JOBS = $(shell echo $$(( $(FLOW_THREADS) / $(ECO_WINDOW_THREADS) > 0 ? $(FLOW_THREADS) / $(ECO_WINDOW_THREADS) : 1 )))
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/5_3_eco.md5
 	set -o pipefail; $(OPENROAD_RUN) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_extract.log
 	set -o pipefail; $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_repair.log
@@ -122,7 +128,11 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/5_3_eco.md
 	  ECO_MODE=$$mode ECO_CORNER=$$corner ECO_IN=$(FLOW_DIR)/5_3_hold.odb ECO_OUT=$(FLOW_DIR)/5_3_hold.odb \
 	    $(OPENROAD_RUN) flow/eco_hold.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_hold_$${mode}_$$corner.log || exit 1; \
 	done; done
-	set -o pipefail; $(OPENROAD_RUN) flow/eco_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log
+	set -o pipefail; $(OPENROAD_RUN) flow/eco_place.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_place.log
+	flow/eco_windows.sh $(FLOW_DIR) $(ECO_WINDOW_JOBS) $(ECO_WINDOW_THREADS) $(FLOW_THREADS)
+	set -o pipefail; if ! grep -qx 'windows routed' $(FLOW_DIR)/reports/eco_route_status.txt; then \
+	  cat $(FLOW_DIR)/reports/eco_route_status.txt; \
+	  $(OPENROAD_RUN) flow/eco_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log; fi
 	set -o pipefail; EXTRACT_DB=$(FLOW_DIR)/5_3_eco.odb $(OPENROAD_RUN) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_extract.log
 	set -o pipefail; $(OPENROAD_RUN) flow/eco_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_report.log
 
