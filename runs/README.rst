@@ -17,8 +17,9 @@ working tree of 2f20c7f with the trial patches of ``runs/r18_scripts``; no
 variant ended clean and no sign-off run was made. r19 routed the same ECO
 in windows with the trial patch ``runs/r19_scripts/windows.patch``; the
 router's check of the block found eight new markers, and no sign-off run
-was made. ``signoff.csv`` holds the
-figures of the last whole sign-off run (r14).
+was made. r20 is the flow's first run of the ECO stage in windows, from
+r14's routed database. ``signoff.csv`` holds the figures of the last whole
+sign-off run (r20).
 
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 record  commit   stage reached       WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)
@@ -43,6 +44,7 @@ r16     271a8b0  SIGNOFF FAIL        ,         ,         ,           0         7
 r17     621ba87  SIGNOFF FAIL        ,         ,         ,           0         7    ,
 r18     2f20c7f  ECO route trial     ,         ,         ,           ,         ,    ,
 r19     d4c4672  ECO route trial     ,         ,         ,           ,         ,    ,
+r20     5d6c7e3  SIGNOFF PASS        +34.1     0         +5.1        0         0    10,448 cells
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 
 A comma marks a figure that the stage does not give.

@@ -1,14 +1,17 @@
-ECO route in windows, r19: quick to route, not clean on the block
-================================================================
+ECO route in windows, r19
+=========================
 
 r16 to r18 routed the ECO's changed nets on the whole die, with every other
 net held, and either failed sign-off or cost a whole-block pin access. r19
 cuts the database down to a window around each group of changed nets, so
 that the router's pin access and iterations cover only the window, and
-checks the result on the whole block. The windows routed in minutes, but
-the check on the block found eight markers that the router had not shown
-in its window, so the flow keeps release 1.0's whole-block ECO route
-(``flow/`` is unchanged by this record).
+checks the result on the whole block. The windows routed in minutes. The
+router's check of the block then found eight new markers and sign-off one
+corner pair, which came from a patch that the window's router had put on a
+held net and the splice had left behind. With such patches copied, and each
+new marker checked again in a box of its own, the stage ended clean on the
+same windows, and the flow's ECO stage now routes windows (commit 5d6c7e3,
+run record r20), with the whole-block route of release 1.0 as its fallback.
 
 Set-up
 ------
@@ -16,7 +19,9 @@ Set-up
 All trials ran on r14's ECO (``5_3_hold.odb`` and the ECO lists of r14's
 build, 29 cells added, 57 nets), on the working tree of d4c4672 with the
 trial scripts in ``runs/r19_scripts/windows.patch`` (applied with ``git
-apply``, not by make). The patch adds four sessions and a shell wrapper:
+apply``, not by make). The patch adds four sessions and a shell wrapper,
+in the form that gave the eight markers below (before the patch copy and
+the check again):
 
 - ``eco_place.tcl`` legalizes the added cells with every other cell held
   firm and takes the wires of the changed nets, as in r16. Each changed
@@ -97,19 +102,50 @@ The check on the block
 (two more end-of-line lines of ``_001892_`` and one of
 ``clknet_leaf_153_keypoint_extract.gate.gated_clk`` against ``_066326_``).
 None of the eight is among the router's own markers at the end of its
-window. For the corner pair of ``_038564_`` and ``net4342``, the cells,
-special shapes and wires within 1 um are the same in the window's database
-and in the spliced one (86 objects each). The marker stays on the spliced
-database with the special shapes away from the window removed, with every
-net's guides cleared, and with the cells away from the window removed; it
-goes when ``net4342`` gets the wire that the window's router wrote back,
-which has the same shapes in the window and lacks the parts beyond the
-window's edge (the router took them out and left ``Recheck`` markers there).
-So the router's verdict on that corner depends on the held net's wire
-outside the region of the corner, and a window's router can pass what the
-check of the block marks. The rule in the router that does this was not
-found. Whether sign-off would flag the eight was not run; r16's two
-corner-spacing classes failed it.
+window.
+
+Sign-off on that database (r19s: a clean clone of d4c4672 with a copy of
+r14's build, the spliced database as ``5_3_eco.odb``, ``make signoff`` from
+the fill stage on, without ``--record``) flagged one of them::
+
+    FAIL  routing      5 of 6 items passed, 2100 s
+            fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: _038564_ and net4342 at 19.813 90.549 um
+    SIGNOFF FAIL bandicoot_aln (not signed off): 28 passed; failed: routing; ...
+
+The window's router had mended that corner with a patch on the held net
+``net4342``, an M2 rectangle from (19.805, 90.558) to (19.823, 90.576) um
+written as a path of one point with a rectangle (``point 19791 90567``,
+``rect 14 -9 32 9``). The splice copied only the routed nets, so the patch
+stayed behind. The path iterator leaves patches out, which is why a listing
+of the shapes within 1 um of the corner showed the same 86 objects in both
+databases; giving ``net4342`` the wire from the window's database brought
+the patch and removed the marker, while removing the special shapes, the
+guides or the cells away from the window did not. The splice now copies
+every patch that the router added to a held net inside the window, and
+sends the stage to the whole-block route on any other change to a held wire
+there.
+
+With the patch copied, seven of the eight stayed new. Checked again in a
+box of 2 um around each, the router marked none of them, and sign-off had
+flagged none of them on the database above. The router's DRC thus gives
+markers in a window's box that it does not give around the same spot, so
+the splice counts a new marker only when a check in a box of its own marks
+the same pair or net again. On the same windows the stage then ended with
+"windows routed":
+
+.. code-block:: text
+
+    windows 6, wires copied 3259, patches on held nets 1, other changes to held wires 0,
+      router markers kept from before 21, new 0, new but not marked again in a box of their own 7,
+      antenna violations 0
+
+Both guards were seen to fail on a bad input. Without the patch copy the
+splice marked the ``net4342`` corner again and chose the whole-block route
+(``new: 0 | Corner Spacing | net:_038564_ net:net4342``). With the wire of
+the held net ``net3193`` replaced by another net's wire in a window's
+database, it listed ten changes to held wires and chose the whole-block
+route. A held net whose wire the router removed altogether would not be
+listed: the splice skips held nets without a wire in the window's database.
 
 The router's DRC keeps the design that it reads at its first call in a
 session. With the check before and after the copy in one session, the
@@ -158,14 +194,12 @@ pin access                  4 min 10 s, 12 threads   34 s to 2 min 28 s a
                                                      window, one thread
 detailed route              about 60 min with the    12 s to 25 min a window
                             DRT-1231 retry           (one thread, loaded)
-router markers at the end   about 200 (clock-tree    21 as before, 8 new on
-                            spacing), sign-off       the block
-                            passes
-sign-off                    SIGNOFF PASS             not run
+router markers at the end   about 200 (clock-tree    21 as before, 7 not
+                            spacing)                 marked again, 0 new
+sign-off                    SIGNOFF PASS             one corner pair before
+                                                     the patch copy; run r20
+                                                     for the flow
 ==========================  =======================  =======================
 
-The windows take the router's cost down to the ECO's neighbourhood, but
-the router passes in a window metal that its check of the block marks,
-so a windowed ECO needs the whole-block route after it whenever the check
-finds something, as it did here. The flow keeps the whole-block ECO route
-of release 1.0.
+The flow's splice (``flow/eco_splice.tcl``) has the patch copy and the check
+again; the trial patch in ``runs/r19_scripts`` keeps the form without them.

@@ -30,6 +30,12 @@ the first call's databases. The own checks (`scan-sim`, `metrics`,
 same database, and `signoff run --release` on it gave SIGNOFF PASS (run
 record r14). The earlier pass of the same flow (r11 and r12, with r13's
 release run) gave the same figures to within 2.4 ps.
+The ECO stage now routes windows around the changed nets (commit 5d6c7e3).
+Its first run rebuilt the ECO stage and everything after it on r14's routed
+database, and the whole `signoff run --record` gave `SIGNOFF PASS
+bandicoot_aln: 28 passed` with +34.1 ps of setup and +5.1 ps of hold
+(run record r20); the flow with this stage has not yet been run from an
+empty build folder.
 The block is flat, so its flat timing is its own timing.
 
 **RTL freeze.** The RTL of commit 497ca67 is frozen, and with it the outline:
@@ -112,9 +118,17 @@ what remains on the extracted wires with SS, TT and FF loaded together, then
 repairs hold at each corner and in each mode in a session of its own, with
 that mode's SDC (the port delays' reference register is chosen from the
 corners loaded, as sign-off loads one), repairs the paths from and to ports
-once more with a 15 ps margin, places and routes the changed cells, and writes what it changed to
+once more with a 15 ps margin, places the changed cells, and writes what it changed to
 `build/flow/reports/eco_changes.txt` and the slack before and after to its
-logs.
+logs. It routes the changed nets in windows around them: each window's
+session keeps only the window and 3 um around it, routes the changed nets
+and every net that lies wholly in the window, and holds the rest. The
+wires and the router's patches on held nets are copied back, and the
+router's DRC of each window before and after (`reports/eco_check.txt`)
+must show no new marker that it marks again in a box of its own. A removed
+cell, windows over a quarter of the die, a failed window, any other change
+to a held wire or a new marker send the stage to the whole-block route of
+release 1.0 instead (`reports/eco_route_status.txt` names the reason).
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys,
@@ -124,28 +138,16 @@ Verilator, Icarus Verilog, KLayout (the GDS stream), Python 3 with NumPy.
 
 `signoff/pending` is empty. Open beyond sign-off:
 
-- The ECO stage's detailed route works over the whole block, because the
-  router builds every net again at each call: about an hour for 57 nets in
-  r14, with the retry below (r15). Routing the changed nets alone, with
-  every other net held as special wiring in a session read from a DEF,
-  took the ECO stage from 85 to 26.5 minutes, but sign-off failed on six
-  corner-spacing pairs between the ECO's wires and held nets, which the
-  router did not mark against special wiring (run records r16, r17).
-  Rounds that check the routed nets with the router's own DRC on the
-  spliced database (which marks those six pairs) and route again what it
-  finds did not end clean in the rounds run (at most five), whether the
-  next round took the held nets at markers, keep-outs over the markers,
-  or kept the neighbouring nets as ordinary nets (which costs the pin
-  access of a whole-block route); the router's corner check depends on which
-  neighbouring metal is special (run record r18). Routing windows cut
-  down to the ECO's neighbourhood (die and routing grid set to each
-  window, every net wholly in a window routed, the rest held as ordinary
-  nets) took pin access and routing to minutes a window, but the router's
-  check of the block then marked eight new pairs and end-of-line spots that
-  the window's router had passed; its verdict on a corner changed with the
-  held net's wire beyond the window (run record r19). So the flow keeps the
-  whole-block route.
-- The whole-block ECO route ends with about 200 router markers where the
+- The ECO stage routes windows by default (run records r19, r20). Its
+  guard against the router's DRC counts a new marker only when a check in
+  a 2 um box marks it again, because the router gave seven markers in
+  window-sized boxes that it did not give around the same spots and that
+  sign-off did not flag (r19); a real marker that the router shows only in
+  the larger box would pass the guard, and sign-off stays the judge. A held
+  net whose wire the window's router removed altogether would not be
+  listed as a change. The windows hold the clock trunks (nets with a
+  non-default rule) as they are.
+- The whole-block ECO route (now the fallback) ends with about 200 router markers where the
   clock nets' pin shapes keep only the kit's spacing, not their
   non-default rule's wider one; the stage does not fail on them, and
   sign-off's DRC on the kit's rules passes (r12, r14). Why the second
@@ -157,7 +159,10 @@ Verilator, Icarus Verilog, KLayout (the GDS stream), Python 3 with NumPy.
   wire the router read from the database rather than routed, and it went
   when the grid moved by one cell or the net was routed in the session.
   The r14 pin has the same arrangement. Why the router fails on read wires
-  there is inside the router and was not found, so the retry stays.
+  there is inside the router and was not found. The windows route every
+  net wholly inside them, which removes most such pins; a window that still
+  stops on it sends the stage to the whole-block route, which keeps its
+  retry.
 - Global routing's estimate put the loads of two high-fanout placement
   buffers at 193 ps where the routed block gives 334 ps, so the ECO adds
   two buffers for slew each time (r11).
