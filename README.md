@@ -146,7 +146,9 @@ Verilator, Icarus Verilog, KLayout (the GDS stream), Python 3 with NumPy.
   the larger box would pass the guard, and sign-off stays the judge. A held
   net whose wire the window's router removed altogether would not be
   listed as a change. The windows hold the clock trunks (nets with a
-  non-default rule) as they are.
+  non-default rule) as they are, and the router spends most of a large
+  window's time on their markers, which it cannot move (stubborn-tiles
+  iterations; the longest window took 13 min 40 s in r20).
 - The whole-block ECO route (now the fallback) ends with about 200 router markers where the
   clock nets' pin shapes keep only the kit's spacing, not their
   non-default rule's wider one; the stage does not fail on them, and
@@ -160,9 +162,9 @@ Verilator, Icarus Verilog, KLayout (the GDS stream), Python 3 with NumPy.
   when the grid moved by one cell or the net was routed in the session.
   The r14 pin has the same arrangement. Why the router fails on read wires
   there is inside the router and was not found. The windows route every
-  net wholly inside them, which removes most such pins; a window that still
-  stops on it sends the stage to the whole-block route, which keeps its
-  retry.
+  net that lies wholly in them, so read wires remain only on nets that
+  cross a window's edge; a window that still stops on the error sends the
+  stage to the whole-block route, which keeps its retry.
 - Global routing's estimate put the loads of two high-fanout placement
   buffers at 193 ps where the routed block gives 334 ps, so the ECO adds
   two buffers for slew each time (r11).
