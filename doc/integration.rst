@@ -132,8 +132,8 @@ item                                     value
 power on the workload, TT                73.8 mW (62.0 mW in the macros, estimate)
 current per rail at 0.7 V                about 105 mA
 feed assumed                             every M9 pin shape of the rail, as a source
-static drop, ``VDD``                     2.56%, 17.9 mV (run record r14)
-static drop, ``VSS``                     2.64%, 18.5 mV (run record r14)
+static drop, ``VDD``                     2.56%, 17.9 mV (run record r21)
+static drop, ``VSS``                     2.64%, 18.5 mV (run record r21)
 worst point                              west edge of vote bank 0
 =======================================  ==============================================
 
@@ -154,36 +154,36 @@ files stay in ``build/views/work`` and the logs in ``build/views/logs``.
 ================  ==================  ==============================  ======================  ===========
 view              corner or mode      file                            built by                checksum
 ================  ==================  ==============================  ======================  ===========
-layout            all                 ``bandicoot_aln.gds``           ``make final``, copied  4913ea2fe0a
+layout            all                 ``bandicoot_aln.gds``           ``make final``, copied  1bb1e647e86
 abstract          all                 ``bandicoot_aln.lef``           ``abstract.tcl``        f7f0656ec24
-timing, late      SS (0.63 V, 100 C)  ``bandicoot_aln_ss.lib``        ``timing_model.tcl``    7ee679a3604
-timing, early     SS                  ``bandicoot_aln_ss_early.lib``  ``timing_model.tcl``    d9b824d39a9
-timing, late      FF (0.77 V, 0 C)    ``bandicoot_aln_ff.lib``        ``timing_model.tcl``    a07f1c70fdb
-timing, early     FF                  ``bandicoot_aln_ff_early.lib``  ``timing_model.tcl``    b914e663118
-netlist           all                 ``bandicoot_aln.v``             ``netlist.tcl``         5c94b1605e7
-physical netlist  all                 ``bandicoot_aln_physical.v``    ``netlist.tcl``         35d6cf633f3
-parasitics        one RC corner       ``bandicoot_aln.spef``          ``parasitics.tcl``      be316399439
-constraints       func                ``func.sdc``                    ``constraints.tcl``     b4fc75e4f5f
-constraints       shift               ``shift.sdc``                   ``constraints.tcl``     c51c1996be1
+timing, late      SS (0.63 V, 100 C)  ``bandicoot_aln_ss.lib``        ``timing_model.tcl``    061743e9574
+timing, early     SS                  ``bandicoot_aln_ss_early.lib``  ``timing_model.tcl``    25bd37e24b3
+timing, late      FF (0.77 V, 0 C)    ``bandicoot_aln_ff.lib``        ``timing_model.tcl``    1347725a3b4
+timing, early     FF                  ``bandicoot_aln_ff_early.lib``  ``timing_model.tcl``    5e842b3d409
+netlist           all                 ``bandicoot_aln.v``             ``netlist.tcl``         f3afef46c21
+physical netlist  all                 ``bandicoot_aln_physical.v``    ``netlist.tcl``         a5201f83d93
+parasitics        one RC corner       ``bandicoot_aln.spef``          ``parasitics.tcl``      4983f742b94
+constraints       func                ``func.sdc``                    ``constraints.tcl``     ec7d2e72c9e
+constraints       shift               ``shift.sdc``                   ``constraints.tcl``     54d12dffbea
 ================  ==================  ==============================  ======================  ===========
 
 The checksum column holds the first 11 digits of the SHA-256 of each file
-as the release run delivers it (run record r14, the flow of commit 47e46e6); a file with
+as ``make views`` built it on the signed-off database of run record r21 (the flow of commit 202c445); a file with
 another sum is not the delivered one. The full sums:
 
 ::
 
-    4913ea2fe0a8868b643a86fab224f91238ddda537462bd8d78be5b22faee32b2  bandicoot_aln.gds
+    1bb1e647e86a675e06bae3de73a08b7c6386ee67352c2fbb4724bf679d8aa384  bandicoot_aln.gds
     f7f0656ec248da907d2e259826bb19bb3b190a0e71a8b44ac282d3acd41dd789  bandicoot_aln.lef
-    7ee679a360488e7e68ee16a8feb5759f1263bd6f4644a207eb3f49c498246953  bandicoot_aln_ss.lib
-    d9b824d39a9be3051e015798bf5a2f04ac6d37f6e186ddcec887dc2bfcf6f160  bandicoot_aln_ss_early.lib
-    a07f1c70fdb2b29b1d849e46ba02028f8fdcb66d10f083f15659922b619bf88a  bandicoot_aln_ff.lib
-    b914e6631181fc1ece48d3f78cbe50e8c7ae7b47fa63fcd9b6492efa12058abf  bandicoot_aln_ff_early.lib
-    5c94b1605e7bfdba82ce61b0ad509db9883790bf4260127caa53e33b455f6657  bandicoot_aln.v
-    35d6cf633f3786c068a0ff443de6eef89b28b0ae915ce42c053bc8bd9605e639  bandicoot_aln_physical.v
-    be31639943908fb1d2114b5849c6b8937a2ebcdeb255883b34e56d1aae9ce2a1  bandicoot_aln.spef
-    b4fc75e4f5faaf24ab89d3fc0cfc8e47c8d8e8db2a11a95168c5c508af257df6  func.sdc
-    c51c1996be1d462e389bd810d21e758ee8951ce1f6267bc325e7dcad7ef21959  shift.sdc
+    061743e95741fb37c46a1642c331ad241647fcc79a93eef4dfd68e1f397cd672  bandicoot_aln_ss.lib
+    25bd37e24b3ff22079c838fdbefa52b49f705193f8546c83e36642666739bb7a  bandicoot_aln_ss_early.lib
+    1347725a3b40f06d5a36f8caad48bd859c8603ca7540abdc48c065174f08d145  bandicoot_aln_ff.lib
+    5e842b3d4099b5f3ae7538d45a0872a39d4af864f6a5dc44682979c91ce112ad  bandicoot_aln_ff_early.lib
+    f3afef46c21138a73e3bc5a47e5492ba10bbbffa7ef0bc72463a7d705e3e769f  bandicoot_aln.v
+    a5201f83d93e73b278ea6ab32376c6de95eeeb23d51f64664e74fcb05dab7829  bandicoot_aln_physical.v
+    4983f742b943984f2f75ce1a549069be0d81dee7bafbdd29914a48f2c3b17bb0  bandicoot_aln.spef
+    ec7d2e72c9eeda6bf8e4052df93330e68eb508f72281b59691d602f4069a7077  func.sdc
+    54d12dffbea2f71708d383e9819a2439e050bf82cd20cda2ebd325ee4b09c4fb  shift.sdc
 
 
 Layout and abstract. The GDS has the block as its one top cell over the die.
@@ -266,21 +266,21 @@ and the run fails beyond it, or where one run finds a path and the other
 none. The two reset inputs, timed as synchronous at the top level, must come
 out no better than in the flat run.
 
-On the released database (``make views`` in run record r14):
+On the signed-off database (``make views`` in run record r21):
 
 ======  ===========  ==================  ==================  ==========================
 corner  slacks       largest difference  largest difference  ``rst_n``, ``apb_presetn``
         compared     in setup            in hold
 ======  ===========  ==================  ==================  ==========================
-SS      660          +1.19 ps            +1.17 ps            top level at most flat
-FF      660          +0.72 ps            -0.71 ps            top level at most flat
+SS      660          +1.18 ps            +1.18 ps            top level at most flat
+FF      660          +0.66 ps            -0.65 ps            top level at most flat
 ======  ===========  ==================  ==================  ==========================
 
 A positive difference is a top-level slack above the flat one. The budgets
 of section Port budgets count from the mean clock arrival at the block's
-registers. After a sharp edge at the pin it lies at 331.3 ps (late) and
-285.9 ps (early) for ``clk`` and at 61.7 ps and 52.5 ps for ``apb_pclk`` at
-SS, and at 203.4 ps, 176.8 ps, 37.7 ps and 32.4 ps at FF (run record r14). A chip run that
+registers. After a sharp edge at the pin it lies at 331.1 ps (late) and
+285.7 ps (early) for ``clk`` and at 61.4 ps and 52.2 ps for ``apb_pclk`` at
+SS, and at 203.6 ps, 176.9 ps, 37.6 ps and 32.3 ps at FF (run record r21). A chip run that
 applies the budgets at the block's pins counts them from these arrivals.
 
 Constraints. The SDC of each mode is the committed one as read with the tree
@@ -320,16 +320,17 @@ Open items
 ----------
 
 - The block is signed off: ``make signoff`` from an empty build folder,
-  with the flow of commit 47e46e6, gave SIGNOFF PASS with no pending row,
-  and the release run passed on the same database (run record r14). The
-  views above come from that run.
-- The ``clk`` insertion delay at the registers is 318.8 to 403.6 ps at SS and
-  176.5 to 237.4 ps at FF; the port registers lie within 15.3 ps (SS) and
-  19.5 ps (FF) of the mean arrival (``make metrics``, run record r14). The
+  with the flow of commit 202c445, gave SIGNOFF PASS with no pending row
+  (run record r21). The views above come from that run.
+- The ``clk`` insertion delay at the registers is 319.1 to 402.9 ps at SS and
+  176.5 to 236.8 ps at FF; the port registers lie within 14.5 ps (SS) and
+  18.8 ps (FF) of the mean arrival (``make metrics``, run record r21). The
   SRAM macros have typical views only, so the power and IR-drop figures are
   estimates.
-- The clock nets carry the clock tree's non-default rule, and after the ECO's
-  routing 204 places keep only the kit's spacing, not the rule's wider one
-  (run record r14). The kit's DRC passes.
+- The ECO stage of r21 rerouted only six windows around its changed nets
+  (5.1% of the die) and kept the block's first route elsewhere; the
+  router's check of those windows kept 23 markers that were there before
+  the ECO's wires (end-of-line and spacing) and found none
+  that it marks again in a box of its own. The kit's DRC passes.
 - ``STATUS.idle`` rises only after its terms have held for 16 cycles, which
   covers the end-of-field marker travelling from the extractor into a list.

@@ -18,8 +18,10 @@ variant ended clean and no sign-off run was made. r19 routed the same ECO
 in windows with the trial patch ``runs/r19_scripts/windows.patch``; the
 router's check of the block found eight new markers, and no sign-off run
 was made. r20 is the flow's first run of the ECO stage in windows, from
-r14's routed database. ``signoff.csv`` holds the figures of the last whole
-sign-off run (r20).
+r14's routed database, and r21 the same flow built from an empty folder.
+r22 tried held wires kept from the window's router on r20's placed ECO;
+the guard rejected it and no sign-off run was made. ``signoff.csv`` holds
+the figures of the last whole sign-off run (r21).
 
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 record  commit   stage reached       WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)
@@ -45,6 +47,8 @@ r17     621ba87  SIGNOFF FAIL        ,         ,         ,           0         7
 r18     2f20c7f  ECO route trial     ,         ,         ,           ,         ,    ,
 r19     d4c4672  ECO route trial     ,         ,         ,           ,         ,    ,
 r20     5d6c7e3  SIGNOFF PASS        +34.1     0         +5.1        0         0    10,448 cells
+r21     202c445  SIGNOFF PASS        +34.2     0         +5.1        0         0    10,448 cells
+r22     202c445  ECO route trial     ,         ,         ,           ,         ,    ,
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 
 A comma marks a figure that the stage does not give.

@@ -9,8 +9,8 @@ bandicoot_aln,exceptions,16
 bandicoot_aln,hold_slack_ns,0.00507
 bandicoot_aln,max_delays_ns,12.5
 bandicoot_aln,period_ns,1
-bandicoot_aln,power_mw,73.7749
-bandicoot_aln,setup_slack_ns,0.034059
+bandicoot_aln,power_mw,73.775
+bandicoot_aln,setup_slack_ns,0.034159
 bandicoot_aln,synth_cells,72028
 bandicoot_aln,timed_endpoints,49434
-bandicoot_aln,wire_length_um,410403
+bandicoot_aln,wire_length_um,410398

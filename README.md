@@ -11,31 +11,22 @@ emits a 128-bit pose record per field. It is one flat ASAP7 hard macro, top
 
 ![routed layout](doc/bandicoot_aln_routed.png)
 
-The picture is the routed and filled database of run r14 (drawn by
+The picture is the routed and filled database of run r21 (drawn by
 `flow/image.tcl`, reduced to 64 colours): keypoint lists at the west, hash
 banks and vote banks in pairs along the north and south edges, pixel pins
 west, pose pins east, APB and scan south between the south macros, `clk` and
 `rst_n` north. The placed database is `doc/bandicoot_aln_placed.png`.
 
-**Status: signed off, release 1.0 with the flow of commit 47e46e6.**
-`make signoff` built the block from an empty build folder on a clean clone
-of b50c82f, whose flow inputs are those of 47e46e6, and the whole
+**Status: signed off with the flow of commit 202c445.** One call of
+`make signoff SIGNOFF_ARGS=--record FLOW_THREADS=12 THREADS=8` built the
+block from an empty build folder on a clean clone of 202c445, with the ECO
+stage routing windows around its changed nets, and the whole
 `signoff run --record` on that database gave `SIGNOFF PASS bandicoot_aln:
-28 passed` with `signoff/pending` empty (run record r14). The ECO stage of
-that build ran twice: the first call was ended by the kernel's
-out-of-memory killer while a routing trial ran beside it, and the second
-call of the same command remade the ECO stage and everything after it on
-the first call's databases. The own checks (`scan-sim`, `metrics`,
-`check-floorplan`, `worst-paths`, `make xsim`) and `make views` pass on the
-same database, and `signoff run --release` on it gave SIGNOFF PASS (run
-record r14). The earlier pass of the same flow (r11 and r12, with r13's
-release run) gave the same figures to within 2.4 ps.
-The ECO stage now routes windows around the changed nets (commit 5d6c7e3).
-Its first run rebuilt the ECO stage and everything after it on r14's routed
-database, and the whole `signoff run --record` gave `SIGNOFF PASS
-bandicoot_aln: 28 passed` with +34.1 ps of setup and +5.1 ps of hold
-(run record r20); the flow with this stage has not yet been run from an
-empty build folder.
+28 passed` with `signoff/pending` empty (run record r21). The own checks
+(`scan-sim`, `metrics`, `check-floorplan`, `worst-paths`, `make xsim`) and
+`make views` passed on the same database in the same call.
+Release 1.0 (run record r14, the flow of commit 47e46e6, with the
+whole-block ECO route) gave the same figures to within 0.7 ps.
 The block is flat, so its flat timing is its own timing.
 
 **RTL freeze.** The RTL of commit 497ca67 is frozen, and with it the outline:
@@ -47,25 +38,25 @@ changes need a reason from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, SS, func | 1.0 ns | setup met in every mode and corner, +34.4 ps at SS func | `signoff run`, r14 |
-| hold | met at SS, TT, FF | met in both modes: +16.6 ps SS, +14.3 ps TT, +5.0 ps FF | `signoff run`, r14 |
-| vote loop | one cycle, no exception | +133.4 ps at SS, register to register, no exception | `make worst-paths`, r14 |
-| throughput | 16,384 cycles per field | 16,384 (`FIGURE cycles_per_field`) | bench `workload`, r14 |
-| function on the netlist | bench, equivalence | pass: equivalence, RTL match and the bench on the final netlist | `signoff run`, r14 |
-| hot-bin run | 2,000 consecutive four-vote cycles | 2,304, model-exact | bench `hotbin`, r14 |
-| outline | about 1.6:1, 52% | 204.93 x 129.60 um core (1.58:1), 52.0% at the floorplan, 57.3% routed | `signoff run`, r14 |
-| cells | about 50,000 planned, corrected by the first synthesis to 72,038 (REFINE_LANES = 2; 78,911 at 4, r01); at most 1.5 times the plan | 72,028 synthesized, 72,953 standard cells routed | `signoff run`, r14 |
-| SLVT share | at most 32% | 8.7% of standard cells | `make metrics`, r14 |
-| scan | full scan, chains under 500 | 26 chains, at most 468 flops, ordered by clock leaf, all shift a pattern | `make scan-sim`, r14 |
-| `clk` insertion delay, SS | at most 500 ps | 318.8 to 403.6 ps, registers within 57.4 ps | `make metrics`, r14 |
-| macro clock lead, SS | 25 to 75 ps | 31.6 to 53.6 ps | `make metrics`, r14 |
-| port registers from the mean arrival | within 30 ps | +15.3 ps SS, +19.5 ps FF (`make metrics`); 31.2 ps (sign-off's clocks check, at most 50 ps) | r14 |
-| tree-stage hold buffers | (specification, Clock trees) | 1,571 (r08: 8,518) | r11, r14 |
-| routing | no violation, M2 to M7 | 0 kit DRC violations, no open or short, LVS clean | `signoff run`, r14 |
-| slew | 320 ps at SS | no pin over the limit | `signoff run`, r14 |
-| static IR drop | 3% per rail | 2.56% VDD, 2.64% VSS (18.5 mV) at 73.8 mW (TT) | `signoff run`, r14 |
-| function | bench, coverage, mutants | pass: 98.9% lines, 98.6% branches, 96.7% mutants killed | `signoff run`, r14 |
-| no unknown control output after reset | none | none in the four-state run | `make xsim`, r14 |
+| main clock, SS, func | 1.0 ns | setup met in every mode and corner, +34.2 ps at SS func | `signoff run`, r21 |
+| hold | met at SS, TT, FF | met in both modes: +17.3 ps SS, +14.5 ps TT, +5.1 ps FF | `signoff run`, r21 |
+| vote loop | one cycle, no exception | +133.0 ps at SS, register to register, no exception | `make worst-paths`, r21 |
+| throughput | 16,384 cycles per field | 16,384 (`FIGURE cycles_per_field`) | bench `workload`, r21 |
+| function on the netlist | bench, equivalence | pass: equivalence, RTL match and the bench on the final netlist | `signoff run`, r21 |
+| hot-bin run | 2,000 consecutive four-vote cycles | 2,304, model-exact | bench `hotbin`, r21 |
+| outline | about 1.6:1, 52% | 204.93 x 129.60 um core (1.58:1), 52.0% at the floorplan, 57.3% routed | `signoff run`, r21 |
+| cells | about 50,000 planned, corrected by the first synthesis to 72,038 (REFINE_LANES = 2; 78,911 at 4, r01); at most 1.5 times the plan | 72,028 synthesized, 72,953 standard cells routed | `signoff run`, r21 |
+| SLVT share | at most 32% | 8.7% of standard cells | `make metrics`, r21 |
+| scan | full scan, chains under 500 | 26 chains, at most 468 flops, ordered by clock leaf, all shift a pattern | `make scan-sim`, r21 |
+| `clk` insertion delay, SS | at most 500 ps | 319.1 to 402.9 ps, registers within 56.8 ps | `make metrics`, r21 |
+| macro clock lead, SS | 25 to 75 ps | 32.3 to 53.3 ps | `make metrics`, r21 |
+| port registers from the mean arrival | within 30 ps | +14.5 ps SS, +18.8 ps FF (`make metrics`); 27.0 ps (sign-off's clocks check, at most 50 ps) | r21 |
+| tree-stage hold buffers | (specification, Clock trees) | 1,571 (r08: 8,518) | r11, r14, r21 |
+| routing | no violation, M2 to M7 | 0 kit DRC violations, no open or short, LVS clean | `signoff run`, r21 |
+| slew | 320 ps at SS | no pin over the limit (worst 300.1 ps) | `signoff run`, r21 |
+| static IR drop | 3% per rail | 2.56% VDD, 2.64% VSS (18.5 mV) at 73.8 mW (TT) | `signoff run`, r21 |
+| function | bench, coverage, mutants | pass: 98.9% lines, 98.6% branches, 96.7% mutants killed | `signoff run`, r21 |
+| no unknown control output after reset | none | none in the four-state run | `make xsim`, r21 |
 
 Figures name the run record in `runs/` that made them. Commit and date are in
 that record.
@@ -138,33 +129,38 @@ Verilator, Icarus Verilog, KLayout (the GDS stream), Python 3 with NumPy.
 
 `signoff/pending` is empty. Open beyond sign-off:
 
-- The ECO stage routes windows by default (run records r19, r20). Its
+- The ECO stage routes windows by default (run records r19 to r21). Its
   guard against the router's DRC counts a new marker only when a check in
-  a 2 um box marks it again, because the router gave seven markers in
-  window-sized boxes that it did not give around the same spots and that
-  sign-off did not flag (r19); a real marker that the router shows only in
-  the larger box would pass the guard, and sign-off stays the judge. A held
-  net whose wire the window's router removed altogether would not be
-  listed as a change. The windows hold the clock trunks (nets with a
-  non-default rule) as they are, and the router spends most of a large
-  window's time on their markers, which it cannot move (stubborn-tiles
-  iterations; the longest window took 13 min 40 s in r20).
+  a 2 um box marks it again, because the router gives markers in
+  window-sized boxes that it does not give around the same spots and that
+  sign-off does not flag (7 in r20, 24 in r21); a real marker that the
+  router shows only in the larger box would pass the guard, and sign-off
+  stays the judge. A held net whose wire the window's router removed
+  altogether would not be listed as a change. The windows hold the clock
+  trunks (nets with a non-default rule) as they are, and the router spends
+  most of a large window's time on their markers, which it cannot move
+  (the longest window took 13 min 59 s in r21).
 - The whole-block ECO route (now the fallback) ends with about 200 router markers where the
   clock nets' pin shapes keep only the kit's spacing, not their
   non-default rule's wider one; the stage does not fail on them, and
   sign-off's DRC on the kit's rules passes (r12, r14). Why the second
   route of the same clock nets marks them was not established.
-- The router stops on DRT-1231 at the SE pin of `pose_out.pose_data[68]`
-  in every whole-block ECO so far (again in r18's e1), and the stage routes
-  that pin's net anew. r19 reproduced the error in a window: it comes where
-  a worker holds part of a pin but not its access point, on a net whose
-  wire the router read from the database rather than routed, and it went
-  when the grid moved by one cell or the net was routed in the session.
-  The r14 pin has the same arrangement. Why the router fails on read wires
-  there is inside the router and was not found. The windows route every
-  net that lies wholly in them, so read wires remain only on nets that
-  cross a window's edge; a window that still stops on the error sends the
-  stage to the whole-block route, which keeps its retry.
+- DRT-1231 (a pin without an access point) stopped every whole-block ECO
+  route at the SE pin of `pose_out.pose_data[68]` (r08 to r18), and the
+  fallback still routes that pin's net anew. r19 reproduced the error in a
+  window: it comes where a worker holds part of a pin but not its access
+  point, on a net whose wire the router read from the database rather than
+  routed, and it went when the grid moved by one cell or the net was routed
+  in the session. In r22 the reproduction routed without
+  the error when the held nets were special rather than the router's
+  ordinary nets, but the router then either stops writing its result
+  back (DRT-0300), routes over held wires that it does not read, or, with
+  the held wires given to it as special wires, keeps no corner spacing to
+  them (127 new markers); so the flow keeps held nets ordinary. Why the
+  router fails on read wires is inside the router and is not fixed. The
+  windows route every net that lies wholly in them, so read wires remain
+  only on nets that cross a window's edge; a window that stops on the
+  error sends the stage to the whole-block route, which keeps its retry.
 - Global routing's estimate put the loads of two high-fanout placement
   buffers at 193 ps where the routed block gives 334 ps, so the ECO adds
   two buffers for slew each time (r11).
