@@ -55,8 +55,12 @@ input: as in r19, it stopped with::
 
 With the held nets special (variant A), iteration 0 ended with no marker
 and without the error, and the session stopped at DRT-0300 when the result
-was written back. The error thus needs the held net to be an ordinary net
-of the router; a held net kept out of the router's nets does not give it.
+was written back. Two further runs of the reproduction kept the held nets
+ordinary and stopped with the same DRT-1231: one with every held net
+marked do-not-touch, one with the wire of the pin's own net
+(``_021228_``) encoded anew as FIXED. In these runs the error came only
+while the held net was an ordinary net of the router; a held net kept out
+of the router's nets did not give it.
 
 Result
 ------

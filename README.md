@@ -156,7 +156,9 @@ Verilator, Icarus Verilog, KLayout (the GDS stream), Python 3 with NumPy.
   ordinary nets, but the router then either stops writing its result
   back (DRT-0300), routes over held wires that it does not read, or, with
   the held wires given to it as special wires, keeps no corner spacing to
-  them (127 new markers); so the flow keeps held nets ordinary. Why the
+  them (127 new markers); held nets marked do-not-touch, or a held wire
+  encoded as FIXED, still gave the error. So the flow keeps held nets
+  ordinary. Why the
   router fails on read wires is inside the router and is not fixed. The
   windows route every net that lies wholly in them, so read wires remain
   only on nets that cross a window's edge; a window that stops on the
