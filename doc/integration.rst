@@ -321,7 +321,8 @@ Open items
 
 - The block is signed off: ``make signoff`` from an empty build folder,
   with the flow of commit 202c445, gave SIGNOFF PASS with no pending row
-  (run record r21). The views above come from that run.
+  (run record r21), and the release run passed on the same database. The
+  views above come from that run.
 - The ``clk`` insertion delay at the registers is 319.1 to 402.9 ps at SS and
   176.5 to 236.8 ps at FF; the port registers lie within 14.5 ps (SS) and
   18.8 ps (FF) of the mean arrival (``make metrics``, run record r21). The

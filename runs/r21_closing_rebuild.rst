@@ -131,8 +131,24 @@ The vote loop's own worst path is ``banks[2].vote_bank.b1_hit_r2`` to
 Release
 -------
 
-The release run on this database had not ended when this record was
-written.
+``signoff run signoff/bandicoot_aln.toml --release -j 6 --out
+build/signoff_release`` on the same database, in the same clone, from 06:01
+to 06:42 (CI's ``.ci/run`` on a clean clone of 846b24d ran beside it)::
+
+    PASS  drc          3 of 3 items passed, 2261 s
+    PASS  mutants      2 of 2 items passed, 2437 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bandicoot_aln: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars pass with nothing open. The ``record`` check compares the
+run's figures with ``runs/signoff.csv`` as this run's ``--record`` wrote it.
+
+Commands, in a clean clone of 202c445 with ``build`` linked to an empty
+folder::
+
+    make signoff SIGNOFF_ARGS=--record FLOW_THREADS=12 THREADS=8
+    signoff run signoff/bandicoot_aln.toml --release -j 6 --out build/signoff_release
 
 Result
 ------

@@ -24,7 +24,8 @@ stage routing windows around its changed nets, and the whole
 `signoff run --record` on that database gave `SIGNOFF PASS bandicoot_aln:
 28 passed` with `signoff/pending` empty (run record r21). The own checks
 (`scan-sim`, `metrics`, `check-floorplan`, `worst-paths`, `make xsim`) and
-`make views` passed on the same database in the same call.
+`make views` passed on the same database in the same call, and
+`signoff run --release` on it gave `SIGNOFF PASS bandicoot_aln: 29 passed`.
 Release 1.0 (run record r14, the flow of commit 47e46e6, with the
 whole-block ECO route) gave the same figures to within 0.7 ps.
 The block is flat, so its flat timing is its own timing.
