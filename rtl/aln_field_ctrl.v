@@ -40,6 +40,7 @@ module aln_field_ctrl (
 
     input  wire         run,
     input  wire         field_open,
+    input  wire         run_waiting,
     input  wire         fifo_empty,
     output reg          idle,
     output wire         processing
@@ -252,7 +253,7 @@ end
 // Idle rises only after its terms have held for sixteen cycles. The end of a
 // field travels from the extractor through the record FIFO into a list, and a
 // short gap there must not open the memory windows.
-wire idle_terms = ~run & ~field_open & fifo_empty & (list_full == 2'b00)
+wire idle_terms = ~run & ~field_open & ~run_waiting & fifo_empty & (list_full == 2'b00)
                 & (state == WAIT_LIST) & ~solver_busy & ~solve_pending;
 reg [3:0] idle_hold;
 

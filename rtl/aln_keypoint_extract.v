@@ -5,6 +5,7 @@ module aln_keypoint_extract (
     input  wire        scan_en,
     input  wire        beat_valid,
     input  wire        beat_sof,
+    input  wire        beat_run,
     input  wire [63:0] beat_data,
     output wire        beat_ready,
     input  wire [7:0]  threshold,
@@ -28,8 +29,8 @@ module aln_keypoint_extract (
 localparam DEPTH = 80;
 
 // CLOCK GATE
-// Beat ready and the FIFO read side stay on the free clock because they
-// must follow run and rec_ready while no beat is in the pipeline.
+// The room flag and the FIFO read side stay on the free clock because they
+// must follow rec_ready while no beat is in the pipeline.
 wire gated_clk;
 wire take;
 reg  bin_valid;
@@ -51,22 +52,26 @@ aln_clock_gate gate (
 
 // FRAMING
 // Beats without px_sof count one framing error per run, and only once a
-// field has closed, so a stream joined after reset is not flagged.
-reg        beat_ready_q;
+// field has closed, so a stream joined after reset is not flagged. A beat is
+// judged by the run bit of its acceptance at the port, or by run once set.
+reg        room_q;
 reg        open_q;                 // field open
 reg [13:0] index_q;                // index of the next beat of the open field
 reg        flag_q;                 // framing flag of the open field
 reg        armed_q;                // field closed, no stray beat counted yet
 reg        pending_q;              // stray beats seen, flag the next field
 
-assign take = beat_valid & beat_ready_q;
+wire beat_run_now = beat_run | run;
+
+assign beat_ready = room_q & (open_q | beat_run_now);
+assign take = beat_valid & beat_ready;
 
 wire sof_inside = beat_sof & open_q;
 wire orphan = ~beat_sof & ~open_q;
-wire opens = beat_sof & run;
+wire opens = beat_sof & beat_run_now;
 wire continues = ~beat_sof & open_q;
 wire ends = continues & (index_q == 14'd16383);
-wire enters = take & (beat_sof ? (open_q | run) : open_q);
+wire enters = take & (beat_sof ? (open_q | beat_run_now) : open_q);
 wire [13:0] index = beat_sof ? 14'd0 : index_q;
 
 reg open_next;
@@ -75,7 +80,7 @@ always @(*) begin
     open_next = open_q;
     if (take) begin
         if (beat_sof)
-            open_next = run;
+            open_next = beat_run_now;
         else if (ends)
             open_next = 1'b0;
     end
@@ -407,7 +412,7 @@ assign rec_overflow = head[46];
 assign rec_framing = head[47];
 assign rec_last = head[48];
 
-// BEAT READY
+// ROOM
 // Every stage that may still push and the beat that may be taken on the
 // next edge are counted against the free entries, and no later pop is
 // assumed, so the FIFO cannot overflow whatever rec_ready does.
@@ -419,12 +424,10 @@ wire [7:0] claimed = {1'b0, fill_next} + {7'd0, take} + {7'd0, bin_push} + {7'd0
 
 always @(posedge clk) begin
     if (rst)
-        beat_ready_q <= 1'b0;
+        room_q <= 1'b0;
     else
-        beat_ready_q <= (open_next | run) & (claimed <= DEPTH - 1);
+        room_q <= (claimed <= DEPTH - 1);
 end
-
-assign beat_ready = beat_ready_q;
 
 // STATUS
 assign field_open = open_q;

@@ -149,20 +149,25 @@ aln_regs regs (
 // PIXEL INPUT
 wire        beat_valid;
 wire        beat_sof;
+wire        beat_run;
 wire [63:0] beat_data;
 wire        beat_ready;
+wire        run_waiting;
 
 aln_pixel_in pixel_in (
-    .clk        (clk),
-    .rst        (rst),
-    .px_valid   (px_valid),
-    .px_sof     (px_sof),
-    .px_data    (px_data),
-    .px_ready   (px_ready),
-    .beat_valid (beat_valid),
-    .beat_sof   (beat_sof),
-    .beat_data  (beat_data),
-    .beat_ready (beat_ready)
+    .clk         (clk),
+    .rst         (rst),
+    .px_valid    (px_valid),
+    .px_sof      (px_sof),
+    .px_data     (px_data),
+    .px_ready    (px_ready),
+    .run         (run),
+    .beat_valid  (beat_valid),
+    .beat_sof    (beat_sof),
+    .beat_run    (beat_run),
+    .beat_data   (beat_data),
+    .beat_ready  (beat_ready),
+    .run_waiting (run_waiting)
 );
 
 // KEYPOINT EXTRACTION
@@ -183,6 +188,7 @@ aln_keypoint_extract keypoint_extract (
     .scan_en       (scan_en),
     .beat_valid    (beat_valid),
     .beat_sof      (beat_sof),
+    .beat_run      (beat_run),
     .beat_data     (beat_data),
     .beat_ready    (beat_ready),
     .threshold     (threshold),
@@ -301,6 +307,7 @@ aln_field_ctrl field_ctrl (
     .solver_busy      (solver_busy),
     .run              (run),
     .field_open       (field_open),
+    .run_waiting      (run_waiting),
     .fifo_empty       (fifo_empty),
     .idle             (idle),
     .processing       (processing)
