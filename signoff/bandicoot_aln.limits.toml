@@ -3,7 +3,9 @@ kit = "asap7"
 cells = 100000
 
 [limits]
-ir_drop_pct = 3.0
+# the block's share, from its M9 pins to the cells, of the 3% per rail of the
+# requirements; the chip grid and bumps above the block take the other 2%
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M7"

@@ -226,7 +226,8 @@ if {[dict size $in_front]} {
     puts "ok   bandicoot_aln.lef south pins all between the south macros"
 }
 
-# Supply straps 1.6 um wide at a pitch of 21.6 um for each net (Power grid).
+# Supply straps 1.6 um wide at 10.8 um on M8 and 21.6 um on M9 for each net (Power grid).
+set strap_pitch {M8 10.8 M9 21.6}
 if {[lsort $lef_supplies] ne $supplies} {
     fail "bandicoot_aln.lef supply pins are [lsort $lef_supplies], the database's $supplies"
 }
@@ -255,7 +256,7 @@ foreach supply $supplies {
             }
         }
         foreach a [lrange $centres 0 end-1] b [lrange $centres 1 end] {
-            if {abs($b - $a - 21.6) > 0.0005} {
+            if {abs($b - $a - [dict get $strap_pitch $layer]) > 0.0005} {
                 fail "bandicoot_aln.lef $supply straps on $layer at $a and $b um"
                 set straps_ok 0
             }
@@ -263,7 +264,7 @@ foreach supply $supplies {
     }
 }
 if {$straps_ok} {
-    puts "ok   bandicoot_aln.lef supply pins are straps on M8 and M9, 1.6 um wide at 21.6 um"
+    puts "ok   bandicoot_aln.lef supply pins are straps on M8 and M9, 1.6 um wide at 10.8 and 21.6 um"
 }
 
 # Obstructions close M1 to M7 but for an opening of at most two tracks around
