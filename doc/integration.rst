@@ -43,7 +43,8 @@ port            function   shift      notes
 ==============  =========  =========  =====================================
 
 The two clocks are asynchronous, and no phase or ratio relation between them
-is needed. The block's port budgets count from the mean clock arrival at its
+is needed. ``apb_pclk`` may stop between APB transfers while both resets are
+high. The block's port budgets count from the mean clock arrival at its
 registers. The chip's clock tree must therefore balance the block's ``clk``
 pin against the upstream tile and the pose consumer using the insertion
 delay given in the block's Liberty views.

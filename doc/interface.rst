@@ -63,9 +63,10 @@ Framing. A field is open from its ``px_sof`` beat to its 16,384th beat.
   The first such beat after a field closes counts one framing error, and the
   next field's record has the framing error flag set. Beats before the first
   ``px_sof`` after a main reset are dropped without an error.
-- A beat with ``px_sof`` inside a field while the run bit is clear closes the
-  field short with the framing flag and is dropped, since no new field may
-  open.
+- A beat with ``px_sof`` inside a field that the port accepted while the run
+  bit was clear, and that the block reaches while run is still clear, closes
+  the field short with the framing flag and is dropped, since no new field
+  may open.
 - ``FRAMING_ERRORS`` counts both cases.
 
 Keypoints. More than 256 keypoints in a field: the first 256 in raster order
@@ -96,8 +97,11 @@ address     name                    type  reset           fields
 ``0x0004``  ``THRESHOLD``           RW    ``0x80``        [7:0] binarization threshold
 ``0x0008``  ``GATE``                RW    ``0x08``        [7:0] gate in pixels
 ``0x000C``  ``STATUS``              RO    ``0x1``         [0] idle, [1] field open,
-                                                          [2] processing, [3] record
-                                                          waiting at the pose output
+                                                          [2] processing (from the
+                                                          start of a field's sweep to
+                                                          the start of its solve),
+                                                          [3] record waiting at the
+                                                          pose output
 ``0x0010``  ``FIELD_COUNT``         RO    ``0x0``         [15:0] records handed to the
                                                           pose output, wrapping
 ``0x0014``  ``FRAMING_ERRORS``      RO    ``0x0``         [15:0] saturating count
@@ -110,7 +114,10 @@ address     name                    type  reset           fields
 
 Unused bits read 0 and ignore writes. An access to an address outside the
 map, or a write to a read-only register, completes with ``apb_pslverr`` and
-no effect; a read of it returns 0.
+no effect; a read of it returns 0. ``THRESHOLD`` and ``GATE`` may be written
+only while ``STATUS.idle`` is 1. ``FRAMING_ERRORS``, ``DROPPED_KEYPOINTS``
+and ``STATUS.field_open`` follow the beats as the block takes them from its
+input, up to three beats behind the port while ``px_ready`` is low.
 
 Hash table window, ``0x2000`` to ``0x3FFF``: the 32-bit entry at
 ``0x2000 + 0x800*bank + 8*bucket + 4*entry``.
@@ -120,7 +127,8 @@ Vote grid window, ``0x1000`` to ``0x1FFF``: at
 (bits [15:0]) and ``2*half + 1`` (bits [31:16]). A write sets both counts.
 
 The memory windows are open only while ``STATUS.idle`` is 1. An access at
-any other time completes with ``apb_pslverr`` and no effect. Memory contents
+any other time completes with ``apb_pslverr`` and no effect, and a read of
+it returns 0. Memory contents
 are kept through either reset, but a window write in flight when a reset
 starts may or may not land; power-up contents are unknown, so software
 writes every hash entry before the first run.
@@ -128,14 +136,17 @@ writes every hash entry before the first run.
 Run bit
 -------
 
-Setting run lets the next ``px_sof`` beat open a field. Clearing run takes
-effect at the field boundary: a field already open is accepted to its end
-and processed. ``px_ready`` is registered, so up to two beats after the last
-one of the field can still be accepted into the input skid buffer. They are
-held there, not processed, until run is set again; after them ``px_ready``
-stays low. ``STATUS.idle`` becomes 1
-when run is clear, no field is open, every list and unit is empty, and the
-last record has left the solver. A record may still wait in the pose output.
+Setting run lets the next ``px_sof`` beat open a field. A ``px_sof`` beat
+is judged by the run bit as it stood when the port accepted it, also when
+the beat then waits at the input. Clearing run takes effect at the field
+boundary: a field already open is accepted to its end and processed.
+``px_ready`` is registered, so up to two beats after the last one of the
+field can still be accepted into the input skid buffer. They are held there,
+not processed, until run is set again; after them ``px_ready`` stays low.
+``STATUS.idle`` becomes 1 when run is clear, no field is open, no beat
+accepted while run was set waits at the input, every list and unit is
+empty, and the last record has left the solver. A record may still wait in
+the pose output, and beats may still be held in the input skid buffer.
 
 Accumulate bit
 --------------
@@ -150,7 +161,9 @@ Resets
 
 ``rst_n`` resets the main domain, ``apb_presetn`` the APB slave. Either must
 be held low for at least 60 ns (six ``apb_pclk`` periods); both may be low
-together in any order.
+together in any order. The main domain enters reset on the third ``clk``
+edge after ``rst_n`` falls and leaves it on the third after ``rst_n`` rises.
+``px_ready`` and ``pose_valid`` fall on the edge on which it enters.
 
 ============================  ===============================================
 event                         outcome
@@ -175,7 +188,9 @@ first cycle after a reset     the first beat with ``px_sof`` offered in the
                               access started in the first ``apb_pclk`` cycle
                               after either reset ends completes normally, or
                               with ``apb_pslverr`` while the main domain has
-                              not left reset
+                              not left reset; an access that starts three
+                              ``clk`` cycles and two ``apb_pclk`` periods
+                              after ``rst_n`` rises completes normally
 ============================  ===============================================
 
 Collisions and order
