@@ -625,70 +625,73 @@ layer  direction   use                                    width (um)  pitch (um)
 =====  ==========  =====================================  ==========  ================
 M1     along rows  followpins                             0.018       0.54
 M2     along rows  followpins                             0.018       0.54
-M5     vertical    straps, also over the macros           0.12        5.4
+M5     vertical    straps                                 0.12        5.4
 M6     horizontal  straps                                 0.288       5.4
 M7     vertical    connections from M6 to M8              0.544       10.8
-M8     horizontal  straps, block pins                     1.6         21.6
+M8     horizontal  straps, block pins                     1.6         10.8
 M9     vertical    straps, block pins                     1.6         21.6
 =====  ==========  =====================================  ==========  ================
 
 The pitch is that of one net, and the ``VDD`` and ``VSS`` straps of a layer
 stand side by side. The grid takes 4% of the M5 tracks and 10% of the M6 and
-M7 tracks. The macros' supply pins are M4 stripes across the macro, and the
-M5 straps cross them with vias. Because the narrowest macro is 8.36 um wide,
-at least one ``VDD`` and one ``VSS`` strap crosses each macro. The via
-arrays from M6 to M7 and from M8 to M9 need a cut pitch wider than the tool
-default to meet the V6 and V8 spacing rules.
+M7 tracks. The via arrays from M6 to M7 and from M8 to M9 need a cut pitch
+wider than the tool default to meet the V6 and V8 spacing rules.
+
+Each macro has its own grid, which replaces the core straps on M5 to M7 over
+the macro and its 2 um halo. The macros' supply pins are M4 bars across the
+macro, 0.768 um apart for each net.
+
+=====  ==========  ==========================================  ==========  ==========
+layer  direction   use                                         width (um)  pitch (um)
+=====  ==========  ==========================================  ==========  ==========
+M5     vertical    straps over the macro, vias to the M4 bars  0.12        1.08
+M6     horizontal  straps over the macro                       0.288       5.4
+M7     vertical    straps over the macro, vias to M8           0.544       5.4
+=====  ==========  ==========================================  ==========  ==========
+
+Over a macro the grid takes 22% of the M5 tracks and 20% of the M7 tracks.
+Signals cross the macros on M5 to M7 only, since the macros block M1 to M4.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The limit is 3% per rail at the typical corner (21 mV at 0.7 V), measured
-from the block's M9 pins. We estimate the drop level by level, treating each
-level as straps with a uniform load fed at both ends by the level above.
-Sheet resistances follow the kit's extraction values (1.27 ohm/sq on M1, 0.83
-on M2, 0.38 to 0.46 on M5 to M7, and 0.4 on M8 and M9), and one via cut is 12
-to 17 ohm up to V4.
+The requirements allow 3% per rail, and the drops of the chip grid and of
+the block add. The block's share is 1.0% per rail at the typical corner
+(7 mV at 0.7 V), measured from its M9 pins to the cells. The chip grid and
+bumps take the other 2.0% (Bandicoot-ALN integration notes, section Power).
 
-=================================  =============  ==================================
-load                               power (mW)     basis
-=================================  =============  ==================================
-macros                             23.0           3.0, 2.0 and 1.5 mW per 256x64,
-                                                  128x64 and 256x32 (estimates)
-logic                              20.0           estimate, 4 uW per um2 of cells
-total                              43.0           61 mA per rail (estimate)
-=================================  =============  ==================================
+Most of the current goes into the macros. Their views charge 1.345 pJ for
+each edge at every clock pin, which is 2.7 mW a pin at 1 GHz, and the stated
+macro power comes on top. Both are estimates, because the views are typical
+only.
 
-The worst point is under a vote bank. A ``fakeregfile_128x64`` draws 2.9 mA
-into an area of 281 um2 and may be crossed by a single strap of each net, and
-the column of the vote banks and channel C draws 1.35 times the average
-current density. Both columns below take that density from M6 upwards.
+=======================  ==========  =======================================
+load                     power (mW)  basis
+=======================  ==========  =======================================
+``fakeregfile_128x64``   7.4 each    two clock pins, 2.0 mW stated
+``fakeram_256x64``       5.7 each    one clock pin, 3.0 mW stated
+``fakeram7_256x32``      4.2 each    one clock pin, 1.5 mW stated
+macros (ten)             61          four of each of the first two, two of
+                                     the last
+logic                    12          workload at TT
+total                    73          105 mA per rail
+=======================  ==========  =======================================
 
-=============================================  ============  ===============
-section                                        logic (mV)    vote bank (mV)
-=============================================  ============  ===============
-M1 and M2 rails between M5 straps              0.11
-vias from M2 to M5                             0.27
-M5 straps between M6 straps                    0.16
-M4 macro pins to one M5 strap (45 vias)                      0.75
-M5 strap over the macro                                      1.20
-M6 to M7                                       0.46          0.46
-M7 to M8                                       0.52          0.52
-M8 to M9                                       0.18          0.18
-total                                          1.7 (0.24%)   3.1 (0.44%)
-=============================================  ============  ===============
+A register file draws about 10.5 mA into 281 um2, about fifty times the
+density of the logic, and its current enters the grid through the M4 bars.
+The core grid alone crosses an 8.36 um wide macro with one M5 strap of each
+net and often with no M7 strap. The whole current of the macro would then run
+along one M5 strap and out along the M6 straps to the nearest M7 strap. With
+the macro grid, the M4 bars reach M5 straps every 1.08 um, and M7 straps
+every 5.4 um carry the current up to an M8 strap above the macro.
 
-The estimate is well inside the limit. The block is the only level that is
-signed off, so the 3% of the requirements is the block's own limit per rail,
-measured from its M9 pins, and no part of it is set aside for the chip grid.
-The chip team budgets its own grid from the drop measured here (Bandicoot-ALN
-integration notes, section Power).
-
-The first sign-off run on the routed block (run record r08) measured 73.8 mW
-on the workload at TT, 62.0 mW of it in the macros, and a static drop of
-2.56% on VDD and 2.64% on VSS, fed only at the M9 pin shapes of each rail.
-The worst point is the west edge of vote bank 0. The macro power comes from
-typical-only views, so these figures are estimates.
+We estimate the drop with OpenROAD's static solver on the placed design, with
+the sheet and via resistances of the kit's extraction values (1.27 ohm/sq on
+M1, 0.83 on M2, 0.38 to 0.49 on M4 to M7, 0.4 on M8 and M9, and 6.3 to 17.2
+ohm a via cut) and the loads above, the logic spread by cell area. The worst
+point is a register file: 3.4 mV on ``VDD`` and 4.1 mV on ``VSS`` (0.58%),
+against 15.7 and 17.4 mV with the core grid alone (run record r23). The
+routed figures are in the integration notes.
 
 Port timing budgets
 -------------------
