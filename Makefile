@@ -22,7 +22,7 @@ SIM_DIR := $(BUILD)/sim
 RTL := $(sort $(wildcard rtl/*.v))
 MODELS := $(sort $(wildcard tb/models/*.v))
 BENCH := $(sort $(wildcard tb/*.sv))
-TESTS ?= workload hotbin conflicts framing overflow saturate degenerate regs reset_main reset_apb reset_cross reset_apb_cross reset_start stall
+TESTS ?= workload hotbin conflicts framing overflow saturate degenerate regs reset_main reset_apb reset_cross reset_apb_cross reset_start stall run_edge run_waiting run_oneshot
 
 $(SIM_DIR)/Vbandicoot_aln_tb: $(RTL) $(MODELS) $(BENCH) $(wildcard tb/*.vh)
 	mkdir -p $(SIM_DIR)

@@ -74,11 +74,12 @@ reason = "held by the main side while the acknowledge is high, and loaded by the
 mode = "func"
 workload = "test=workload +pclk_period_ns=10"
 
-# RESET RUNS BEYOND THE TWELVE OF THE DESIGN DESCRIPTION
+# RUNS BEYOND THE TWELVE OF THE DESIGN DESCRIPTION
 # Sign-off runs an extra bench only in coverage and mutants, not in bench or
-# gatesim. Both runs are listed in the Makefile's TESTS as well.
+# gatesim. Every run here is listed in the Makefile's TESTS as well.
 [[extra_bench]]
 top = "bandicoot_aln_tb"
 files = ["tb/bandicoot_aln_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=reset_apb_cross", "+test=reset_start +verilator+rand+reset+2 +verilator+seed+7"]
+plusargs = ["+test=reset_apb_cross", "+test=reset_start +verilator+rand+reset+2 +verilator+seed+7",
+            "+test=run_edge", "+test=run_waiting", "+test=run_oneshot"]

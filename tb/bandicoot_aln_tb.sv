@@ -17,7 +17,7 @@ localparam logic [31:0] BLOCK_ID            = 32'h414C4E01;
 
 // BENCH LIMITS
 localparam int MAX_FIELDS = 16;
-localparam int MAX_RECORDS = 64;
+localparam int MAX_RECORDS = 128;
 localparam int MAX_ERRORS = 10;
 localparam int APB_TIMEOUT_CYCLES = 400;
 localparam int WATCHDOG_CYCLES = 100000;
@@ -1548,6 +1548,414 @@ task run_reset_start;
         start_round(round);
 endtask
 
+// RUN BIT
+localparam int EDGE_SHIFTS = 16;
+localparam int EDGE_WRITE_PCLK = 1637;     // write 15 clk cycles ahead of A's last beat at shift 0
+localparam int EDGE_POLLS = 2000;
+localparam int WAITING_FIRST_EXTRA = 12;
+localparam int WAITING_LAST_EXTRA = 20;
+localparam int WAITING_SHORT_BEATS = 1000;
+localparam int WAITING_CLEAR_DELAY = 323;
+localparam int WAITING_POLLS = 6000;
+localparam int STALL_SEEN_CYCLES = 2000;
+localparam int STUCK_CYCLES = 20000;
+
+// PORT MONITOR
+int port_sofs = 0;
+int port_position = 0;                    // beats of the latest field, its px_sof beat included
+int port_sof_cycle = 0;
+int port_last_cycle = 0;
+
+always @(posedge clk) begin
+    if (px_valid && px_ready === 1'b1) begin
+        port_last_cycle = cycle;
+        if (px_sof) begin
+            port_sofs++;
+            port_position = 1;
+            port_sof_cycle = cycle;
+        end else begin
+            port_position++;
+        end
+    end
+end
+
+// BLANK TABLE
+// No hash entry is valid, so no pair matches and a record holds only its
+// sequence number, flags and keypoint count, all known without the model.
+task automatic load_blank_table;
+    for (int i = 0; i < 2048; i++)
+        reg_write(ADDR_HASH_WINDOW + 14'(4 * i), 32'd0);
+endtask
+
+task automatic push_blank_record(input logic framing, input int keypoints);
+    logic [127:0] record;
+
+    record = '0;
+    record[127:121] = 7'(expected_count);
+    record[120] = framing;
+    record[117:109] = 9'(keypoints);
+    if (expected_count >= MAX_RECORDS) begin
+        fail("more records expected than the bench can hold");
+        finish_run();
+    end
+    expected_records[expected_count] = record;
+    expected_count++;
+endtask
+
+task automatic settle_records(input int limit);
+    int quiet, last;
+
+    quiet = 0;
+    last = received_count;
+    while (received_count < expected_count && quiet < limit) begin
+        @(negedge clk);
+        if (received_count != last) begin
+            last = received_count;
+            quiet = 0;
+        end else begin
+            quiet++;
+        end
+    end
+    if (received_count < expected_count)
+        fail($sformatf("%0d of %0d records arrived", received_count, expected_count));
+endtask
+
+// Waits for the source, and ends the run when the port stops taking its beats.
+logic run_sender_done = 1'b0;
+
+task automatic wait_sender(input string what);
+    int stuck;
+
+    stuck = 0;
+    while (!run_sender_done) begin
+        @(negedge clk);
+        stuck = (px_valid && px_ready !== 1'b1) ? stuck + 1 : 0;
+        if (stuck > STUCK_CYCLES) begin
+            fail($sformatf("%s is taken no further: %0d of 16384 beats accepted, px_ready low for %0d cycles",
+                           what, port_position, STUCK_CYCLES));
+            finish_run();
+        end
+    end
+endtask
+
+// RUN CLEARED AT A FIELD BOUNDARY
+// Fields A, B and C of the basic case follow each other with run set, and a
+// CTRL write clears run around the last beat of A. APB transfers start on
+// apb_pclk edges, so A is moved against apb_pclk instead, one clk cycle per
+// attempt. B's px_sof is accepted within the write, before or after the
+// clear lands, and the port shows which: B is taken to its end (opened) or
+// stops after its px_sof and one more beat (held).
+int edge_lead [0:EDGE_SHIFTS-1];
+logic edge_opened [0:EDGE_SHIFTS-1];
+
+task automatic edge_idle_check(input logic [31:0] status, input int base_sofs, input int base_records);
+    int fields, complete;
+
+    fields = port_sofs - base_sofs;
+    complete = fields - 1 + (port_position == 16384 ? 1 : 0);
+    if (port_position > 2 && port_position < 16384)
+        fail($sformatf("STATUS 0x%08h while field %0d of the attempt has %0d of 16384 beats in at the port",
+                       status, fields - 1, port_position));
+    else if (received_count - base_records != complete)
+        fail($sformatf("STATUS 0x%08h with %0d records out for %0d fields taken to their end",
+                       status, received_count - base_records, complete));
+endtask
+
+task automatic edge_attempt(input int shift);
+    int base_sofs, base_records, base_fields, write_cycle, last_cycle, polls, fields;
+    logic [31:0] status, data;
+    logic error, aborted, idle_seen;
+    string outcome;
+
+    base_sofs = port_sofs;
+    base_records = received_count;
+    base_fields = expected_count;
+    run_sender_done = 1'b0;
+    last_cycle = 0;
+    write_cycle = 0;
+    phase = $sformatf("run cleared at a field boundary, shift %0d", shift);
+
+    @(negedge apb_pclk);
+    fork
+        begin
+            @(negedge clk);
+            repeat (shift) @(negedge clk);
+            send_field(0, 1'b1);
+            last_cycle = port_last_cycle;
+            send_field(0, 1'b1);
+            send_field(0, 1'b1);
+            end_stream();
+            run_sender_done = 1'b1;
+        end
+        begin
+            repeat (EDGE_WRITE_PCLK) @(negedge apb_pclk);
+            write_cycle = cycle;
+            apb_transfer(1'b1, ADDR_CTRL, 32'h0, 1'b1, data, error, aborted);
+            if (error || aborted)
+                fail("CTRL write clearing run did not complete");
+
+            idle_seen = 1'b0;
+            polls = 0;
+            while (!idle_seen && polls < EDGE_POLLS) begin
+                reg_read(ADDR_STATUS, status);
+                polls++;
+                if (status[0] === 1'b1) begin
+                    idle_seen = 1'b1;
+                    edge_idle_check(status, base_sofs, base_records);
+                end
+            end
+            if (!idle_seen)
+                fail($sformatf("STATUS.idle never rose with run clear, last read 0x%08h", status));
+
+            // at most the px_sof and one more beat of a field wait
+            repeat (200) @(negedge clk);
+            fields = port_sofs - base_sofs;
+            if (port_position > 2 || fields < 2)
+                fail($sformatf("with run clear the port took %0d fields, the last with %0d beats",
+                               fields, port_position));
+            if (px_ready === 1'b1)
+                fail("px_ready high with run clear and the next field waiting");
+            edge_lead[shift] = last_cycle - write_cycle + 1;
+            edge_opened[shift] = fields == 3;
+            if (fields == 3) outcome = "taken to its end";
+            else outcome = $sformatf("stopped after %0d beats", port_position);
+            $display("shift %0d: CTRL write started %0d clk cycles before the last beat of field A, field B %s",
+                     shift, edge_lead[shift], outcome);
+
+            reg_write(ADDR_CTRL, 32'h1);
+            wait_sender("the field waiting at the input");
+        end
+    join
+
+    settle_records(RECORD_TIMEOUT);
+    reg_expect(ADDR_FIELD_COUNT, 32'(expected_count), "FIELD_COUNT");
+    reg_expect(ADDR_FRAMING_ERRORS, 32'h0, "FRAMING_ERRORS");
+    if (expected_count - base_fields != 3)
+        fail("the attempt did not send three fields");
+endtask
+
+task run_edge;
+    logic seen_held;
+
+    load_case("basic");
+    phase = "table load";
+    load_table();
+    set_case_registers();
+
+    for (int shift = 0; shift < EDGE_SHIFTS; shift++) begin
+        edge_attempt(shift);
+        if (error_count > 0) finish_run();
+    end
+
+    // B is taken to its end after a late write and held after an early one
+    phase = "sweep";
+    seen_held = 1'b0;
+    for (int shift = 0; shift < EDGE_SHIFTS; shift++) begin
+        if (!edge_opened[shift]) seen_held = 1'b1;
+        else if (seen_held)
+            fail($sformatf("field B taken to its end at shift %0d, after it was held at a later write", shift));
+    end
+    if (!edge_opened[0] || edge_opened[EDGE_SHIFTS - 1])
+        fail("the sweep did not cross the clear: field B was not both held and taken to its end");
+endtask
+
+// RUN CLEARED WHILE A PX_SOF WAITS
+// Four short fields fill the pose output, the solver and both lists behind
+// a held pose_ready. The records of the first full field then stay in the
+// keypoint FIFO, one for each short line at y = 253 and 64 for the line ends
+// at y = 254. Each short line moves the point where px_ready falls by one
+// beat, so their number is swept across the start of the second full field.
+// A short line gives two line ends, hence 64 + 2 * extra keypoints.
+int waiting_stall [WAITING_FIRST_EXTRA:WAITING_LAST_EXTRA];
+
+task automatic draw_line_ends(input int extra);
+    for (int y = 0; y < 256; y++)
+        bitmap[y] = '0;
+    for (int k = 0; k < 64; k++) begin
+        bitmap[254][8 * k + 3] = 1'b1;
+        bitmap[255][8 * k + 3] = 1'b1;
+    end
+    for (int k = 64 - extra; k < 64; k++) begin
+        bitmap[253][8 * k + 6] = 1'b1;
+        bitmap[254][8 * k + 6] = 1'b1;
+    end
+endtask
+
+task automatic waiting_idle_check(input logic [31:0] status, input int base_sofs, input logic opened);
+    int fields;
+
+    fields = port_sofs - base_sofs;
+    if (opened && (fields != 6 || port_position != 16384))
+        fail($sformatf("STATUS 0x%08h while field 5, whose px_sof was accepted with run set, has %0d of 16384 beats in at the port",
+                       status, fields == 6 ? port_position : 0));
+    else if (!opened && port_position > 2)
+        fail($sformatf("STATUS 0x%08h while field %0d has %0d of 16384 beats in at the port",
+                       status, fields - 1, port_position));
+    else if (received_count != (opened ? 6 : 5))
+        fail($sformatf("STATUS 0x%08h with %0d of %0d records out", status, received_count, opened ? 6 : 5));
+endtask
+
+task automatic waiting_attempt(input int extra);
+    int base_sofs, low, stalled, polls;
+    logic [31:0] status;
+    logic opened, idle_seen;
+
+    phase = $sformatf("run cleared while a px_sof waits, %0d extra line ends", extra);
+    if (extra > WAITING_FIRST_EXTRA) begin
+        @(negedge apb_pclk);
+        main_reset_pulse(RESET_NS);
+        repeat (5) @(negedge apb_pclk);
+    end
+    pose_policy = POSE_HOLD;
+    reg_write(ADDR_THRESHOLD, 32'h80);
+    reg_write(ADDR_GATE, 32'h08);
+    reg_write(ADDR_CTRL, 32'h1);
+    @(negedge clk);
+
+    draw_line_ends(extra);
+    for (int f = 0; f < 4; f++)
+        push_blank_record(1'b1, 0);
+    push_blank_record(1'b0, 64 + 2 * extra);
+    push_blank_record(1'b0, 64 + 2 * extra);
+    base_sofs = port_sofs;
+    run_sender_done = 1'b0;
+
+    fork
+        begin
+            for (int f = 0; f < 4; f++)
+                for (int b = 0; b < WAITING_SHORT_BEATS; b++)
+                    send_beat(beat_pixels(b, 1'b1), b == 0);
+            for (int f = 0; f < 2; f++)
+                for (int b = 0; b < 16384; b++)
+                    send_beat(beat_pixels(b, 1'b0), b == 0);
+            end_stream();
+            run_sender_done = 1'b1;
+        end
+        begin
+            // field 5 begins at the port, or px_ready stays low before it
+            low = 0;
+            while (port_sofs - base_sofs < 6 && low < STALL_SEEN_CYCLES) begin
+                @(negedge clk);
+                low = (px_valid && px_ready !== 1'b1) ? low + 1 : 0;
+            end
+            // pose_ready is still low, so beats that stalled wait through the write
+            opened = port_sofs - base_sofs == 6;
+            if (opened)
+                while (cycle < port_sof_cycle + WAITING_CLEAR_DELAY)
+                    @(negedge clk);
+            stalled = opened ? port_position : 0;
+            waiting_stall[extra] = stalled;
+
+            reg_write(ADDR_CTRL, 32'h0);
+            if (opened && stalled <= 2 && port_position != stalled)
+                fail("the port took a beat of field 5 while pose_ready was low");
+            pose_policy = POSE_ALWAYS;
+            $display("%0d extra line ends: field 5 had %0d beats in at the port when run was cleared",
+                     extra, stalled);
+
+            idle_seen = 1'b0;
+            polls = 0;
+            while (!idle_seen && polls < WAITING_POLLS) begin
+                reg_read(ADDR_STATUS, status);
+                polls++;
+                if (status[0] === 1'b1) begin
+                    idle_seen = 1'b1;
+                    waiting_idle_check(status, base_sofs, opened);
+                end
+            end
+            if (!idle_seen)
+                fail($sformatf("STATUS.idle never rose with run clear, last read 0x%08h", status));
+
+            if (!opened) begin
+                if (port_sofs - base_sofs != 6 || port_position > 2)
+                    fail($sformatf("with run clear field 5 has %0d beats in at the port, at most 2 may wait",
+                                   port_position));
+                reg_write(ADDR_CTRL, 32'h1);
+            end
+            wait_sender("field 5");
+        end
+    join
+
+    settle_records(RECORD_TIMEOUT);
+    reg_expect(ADDR_FIELD_COUNT, 32'd6, "FIELD_COUNT");
+    reg_expect(ADDR_FRAMING_ERRORS, 32'd4, "FRAMING_ERRORS");
+    reg_expect(ADDR_DROPPED, 32'd0, "DROPPED_KEYPOINTS");
+endtask
+
+task run_waiting;
+    logic seen_waiting;
+
+    phase = "table load";
+    load_blank_table();
+    for (int extra = WAITING_FIRST_EXTRA; extra <= WAITING_LAST_EXTRA; extra++) begin
+        waiting_attempt(extra);
+        if (error_count > 0) finish_run();
+    end
+
+    phase = "sweep";
+    seen_waiting = 1'b0;
+    for (int extra = WAITING_FIRST_EXTRA; extra <= WAITING_LAST_EXTRA; extra++)
+        if (waiting_stall[extra] == 2) seen_waiting = 1'b1;
+    if (!seen_waiting)
+        fail("no attempt stalled the port just after the px_sof and beat 1 of field 5");
+endtask
+
+// ONE-BEAT FIELDS
+// Every beat carries px_sof and pose_ready is low until px_ready has stayed
+// low for a while, so the last two px_sof beats accepted, both under run,
+// wait at the input when the CTRL write clears run. Counting N px_sof beats
+// accepted before the write:
+//   - each opens a field, and the next px_sof closes it short with the
+//     framing flag, which gives N records and N framing errors;
+//   - the first px_sof accepted after the clear closes field N and is
+//     dropped, and at most two more wait in the skid buffer;
+//   - nothing is then open, so STATUS ends at 0x1.
+task run_oneshot;
+    int low, fields;
+
+    phase = "table load";
+    load_blank_table();
+    pose_policy = POSE_HOLD;
+    reg_write(ADDR_CTRL, 32'h1);
+    @(negedge clk);
+
+    phase = "one-beat fields";
+    fork
+        begin
+            for (int b = 0; !stream_abort; b++)
+                send_beat(beat_pixels(b % 16384, 1'b1), 1'b1);
+            end_stream();
+        end
+        begin
+            low = 0;
+            while (low < STALL_SEEN_CYCLES) begin
+                @(negedge clk);
+                low = (px_valid && px_ready !== 1'b1) ? low + 1 : 0;
+            end
+            fields = port_sofs;
+            for (int f = 0; f < fields; f++)
+                push_blank_record(1'b1, 0);
+
+            phase = "run cleared";
+            reg_write(ADDR_CTRL, 32'h0);
+            if (port_sofs != fields)
+                fail("the port took a beat while pose_ready was low");
+            pose_policy = POSE_ALWAYS;
+            $display("%0d px_sof beats accepted with run set", fields);
+
+            wait_status(32'hF, 32'h1, 4000, "STATUS 0x1 once every field has closed");
+            reg_expect(ADDR_FIELD_COUNT, 32'(fields), "FIELD_COUNT");
+            reg_expect(ADDR_FRAMING_ERRORS, 32'(fields), "FRAMING_ERRORS");
+            settle_records(200);
+            if (port_sofs - fields > 3)
+                fail($sformatf("%0d px_sof beats accepted after run was cleared, at most 3 (one closes the open field, two wait)",
+                               port_sofs - fields));
+            stream_abort = 1'b1;
+        end
+    join
+    stream_abort = 1'b0;
+endtask
+
 // MAIN SEQUENCE
 int seed = 0;
 
@@ -1562,8 +1970,11 @@ initial begin
     // APB timing is not under test in the case runs, so apb_pclk runs at
     // 3.3 clk periods there to shorten the table loads.
     if (test_name == "regs" || test_name == "reset_main" || test_name == "reset_apb" ||
-        test_name == "reset_cross" || test_name == "reset_apb_cross" || test_name == "reset_start")
+        test_name == "reset_cross" || test_name == "reset_apb_cross" || test_name == "reset_start" ||
+        test_name == "run_edge")
         pclk_period = 10.0;
+    else if (test_name == "run_waiting")
+        pclk_period = 3.0 * clk_period;
     else
         pclk_period = 3.3 * clk_period;
     // The power run asks for the signed-off APB period.
@@ -1595,6 +2006,9 @@ initial begin
     else if (test_name == "reset_apb_cross") run_reset_apb_cross();
     else if (test_name == "reset_start") run_reset_start();
     else if (test_name == "stall") run_stall();
+    else if (test_name == "run_edge") run_edge();
+    else if (test_name == "run_waiting") run_waiting();
+    else if (test_name == "run_oneshot") run_oneshot();
     else fail({"unknown test '", test_name, "'"});
 
     phase = "end";
