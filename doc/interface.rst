@@ -141,7 +141,8 @@ is judged by the run bit as it stood when the port accepted it, also when
 the beat then waits at the input. Clearing run takes effect at the field
 boundary: a field already open is accepted to its end and processed.
 ``px_ready`` is registered, so up to two beats after the last one of the
-field can still be accepted into the input skid buffer. They are held there,
+field, or after the ``px_sof`` beat that closes it short, can still be
+accepted into the input skid buffer. They are held there,
 not processed, until run is set again; after them ``px_ready`` stays low.
 ``STATUS.idle`` becomes 1 when run is clear, no field is open, no beat
 accepted while run was set waits at the input, every list and unit is

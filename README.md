@@ -91,8 +91,8 @@ lock,design,bench,coverage,mutants`, and beside it the flow through placement
 (run record r12).
 
 Other targets: `make cases` (regenerate `tests/cases`), `make sim` (the
-fourteen bench runs in Verilator: the twelve of the sign-off bench and two
-more reset runs), `make synth`, `make floorplan`, `make place`,
+seventeen bench runs in Verilator: the twelve of the sign-off bench, two
+more reset runs and three runs of the run bit), `make synth`, `make floorplan`, `make place`,
 `make cts`, `make route` (global and detailed route and the ECO stage),
 `make final` (fill, GDS and picture), `make views` (GDS, LEF, netlists with
 and without physical cells, SPEF, late and early Liberty at SS and FF, SDC of
