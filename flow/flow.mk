@@ -136,14 +136,18 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/5_3_eco.md
 	set -o pipefail; EXTRACT_DB=$(FLOW_DIR)/5_3_eco.odb $(OPENROAD_RUN) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_extract.log
 	set -o pipefail; $(OPENROAD_RUN) flow/eco_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_report.log
 
-route: $(FLOW_DIR)/5_3_eco.odb
+STAMP_INPUTS_5_4_open_nets = flow/eco_open_nets.tcl flow/settings.tcl
+$(FLOW_DIR)/5_4_open_nets.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/stamps/5_4_open_nets.md5
+	set -o pipefail; $(OPENROAD_RUN) flow/eco_open_nets.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_4_open_nets.log
+
+route: $(FLOW_DIR)/5_4_open_nets.odb
 
 # FILL AND GDS
 # The GDS is streamed by the platform's own KLayout step, which wants the DEF in
 # its results folder.
 STAMP_INPUTS_final = flow/fill.tcl flow/settings.tcl
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/stamps/final.md5
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/5_4_open_nets.odb $(FLOW_DIR)/stamps/final.md5
 	set -o pipefail; $(OPENROAD_RUN) flow/fill.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_1_fill.log
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
