@@ -1,0 +1,145 @@
+source flow/settings.tcl
+source flow/corners.tcl
+
+# PORT REGISTER CLOCKS AFTER THE ECO
+# Sign-off holds every register on a port path of clk within 50 ps of the
+# registers' mean clock arrival at SS. The tree stage feeds the px_* and
+# pose_* leaves from higher up, but scan chains can end or start on a gated
+# register whose leaf is later (r23: three vote bank registers, 51.8 ps). Each
+# such register's clock pin moves to an earlier leaf of its own branch.
+read_db $::env(PORT_CLOCKS_IN)
+read_corners {ss ff} $::env(PORT_CLOCKS_SPEF)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set block [ord::get_db_block]
+set tolerance 47.0              ;# ps
+set margin 5.0                  ;# ps
+
+proc arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+proc worst {paths} {
+    set slack 1e9
+    foreach path $paths { set slack [expr {min($slack, [get_property $path slack])}] }
+    return $slack
+}
+
+# CLK REGISTERS AND THEIR MEAN
+set registers {}
+set sum 0.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    if {[lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }] ne "clk"} continue
+    lappend registers $inst
+    set sum [expr {$sum + [arrival [$inst getName]/CLK]}]
+}
+set mean [expr {$sum / [llength $registers]}]
+
+# PORT REGISTERS
+set port_registers [dict create]
+set inputs [get_ports * -filter "direction == input"]
+foreach path_end [find_timing_paths -from $inputs -path_delay max -corner ss \
+        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set inst [[$path_end pin] instance]
+    if {$inst ne "NULL"} { dict set port_registers [sta::sta_to_db_inst $inst] 1 }
+}
+foreach path_end [find_timing_paths -to [get_ports * -filter "direction == output"] -path_delay max -corner ss \
+        -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+    foreach pin [[$path_end path] pins] {
+        if {[string match */CLK [get_full_name $pin]]} {
+            dict set port_registers [sta::sta_to_db_inst [$pin instance]] 1
+            break
+        }
+    }
+}
+set late {}
+foreach inst [dict keys $port_registers] {
+    if {$inst ni $registers} continue
+    set offset [expr {[arrival [$inst getName]/CLK] - $mean}]
+    if {$offset > $tolerance} { lappend late $inst $offset }
+}
+puts [format "eco port clocks: %d clk registers, mean %.1f ps, %d port registers, %d over %.0f ps" \
+    [llength $registers] $mean [dict size $port_registers] [expr {[llength $late] / 2}] $tolerance]
+
+set touched {}
+
+# MOVES TO AN EARLIER LEAF
+# A register may only move to a leaf below the same clock gate or port, which
+# is the first driver up its branch that is not a buffer. Of the leaves whose
+# registers arrive 10 ps inside the tolerance, or else within it, the nearest
+# one is taken whose gain leaves the register's setup at SS and its fanout's
+# hold at FF a margin.
+proc branch_root {net} {
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return [$net getName] }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return [$inst getName] }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return [$inst getName] }
+    }
+}
+set leaves [dict create]
+foreach inst $registers {
+    set net [[$inst findITerm CLK] getNet]
+    if {[dict exists $leaves [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict set leaves [$net getName] [list [branch_root $net] [arrival [$inst getName]/CLK] [$driver getInst]]
+}
+proc distance {a b} {
+    set box_a [$a getBBox]
+    set box_b [$b getBBox]
+    return [expr {abs([$box_a xMin] + [$box_a xMax] - [$box_b xMin] - [$box_b xMax]) / 2 +
+                  abs([$box_a yMin] + [$box_a yMax] - [$box_b yMin] - [$box_b yMax]) / 2}]
+}
+foreach {inst offset} $late {
+    set name [$inst getName]
+    set clock_pin [$inst findITerm CLK]
+    set root [branch_root [$clock_pin getNet]]
+    set own [arrival $name/CLK]
+    set data_slack [worst [find_timing_paths -to [get_pins $name/*] -path_delay max -corner ss]]
+    set fanout_hold [worst [find_timing_paths -from [get_pins $name/CLK] -path_delay min -corner ff]]
+    set best ""
+    foreach limit [list [expr {$tolerance - 10.0}] $tolerance] {
+        dict for {leaf info} $leaves {
+            lassign $info leaf_root leaf_arrival leaf_driver
+            if {$leaf_root ne $root || $leaf eq [[$clock_pin getNet] getName]} continue
+            set gain [expr {$own - $leaf_arrival}]
+            if {$leaf_arrival - $mean > $limit || $gain > $data_slack - $margin || $gain > $fanout_hold - $margin} continue
+            set far [distance $leaf_driver $inst]
+            if {$best eq "" || $far < [lindex $best 1]} { set best [list $leaf $far $gain] }
+        }
+        if {$best ne ""} break
+    }
+    if {$best eq ""} {
+        puts [format "eco port clocks: %s %+.1f ps, kept (setup %.1f ps, fanout hold %.1f ps)" $name $offset $data_slack $fanout_hold]
+        continue
+    }
+    lassign $best leaf far gain
+    set target [$block findNet $leaf]
+    lappend touched [$clock_pin getNet] $target
+    $clock_pin disconnect
+    $clock_pin connect $target
+    puts [format "eco port clocks: %s %+.1f ps, clock from %s (%.1f um away), about %+.1f ps" \
+        $name $offset $leaf [expr {$far / 1000.0}] [expr {$offset - $gain}]]
+}
+
+# ROUTING
+# The moved clock pins' old and new leaf nets are routed again.
+if {[llength $touched] > 0} {
+    foreach net [lsort -unique $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
+    set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+    pin_access
+    global_route -allow_congestion
+    detailed_route -output_drc $flow_dir/reports/eco_port_clocks_drc.rpt -droute_end_iter 3 -verbose 1
+    foreach net [lsort -unique $touched] {
+        if {[$net getWire] eq "NULL"} { error "eco: clock net [$net getName] has no wire after routing" }
+    }
+}
+
+write_db $::env(PORT_CLOCKS_OUT)
