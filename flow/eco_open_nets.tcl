@@ -1,13 +1,35 @@
 source flow/settings.tcl
 
 # OPEN NETS AFTER THE ECO
-# The whole-block ECO route can leave a net of the ECO without guides and
-# without a wire (r23: six nets of added hold buffers). Every such net gets
-# guides from a fresh global route and is routed here, and the stage fails if
-# any is still open.
-read_db $flow_dir/5_3_eco.odb
+# The ECO route can leave nets open. r23's whole-block route left six nets of
+# added hold buffers with no guides and no wire, and the nets of a resized
+# flop routed to its old pins, because the routing session read the flop's
+# escaped name as a list element and found no such cell. Here the nets of
+# every resized cell lose their wires, and every net without a wire gets
+# guides from a fresh global route and is routed. The stage fails if one stays
+# open.
+read_db $flow_dir/5_4_port_clocks.odb
 read_timing
 set block [ord::get_db_block]
+
+set resized_nets {}
+foreach list [glob $flow_dir/reports/eco_repair.txt $flow_dir/reports/eco_hold_*.txt] {
+    set channel [open $list]
+    foreach line [split [read $channel] \n] {
+        if {![regexp {^resized\s+(\S+)\s} $line match name]} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "eco: no cell $name of $list" }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { lappend resized_nets $net }
+        }
+    }
+    close $channel
+}
+foreach net [lsort -unique $resized_nets] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco open nets: [llength [lsort -unique $resized_nets]] nets of resized cells to route again"
 
 proc open_nets {block} {
     set nets {}

@@ -126,20 +126,10 @@ foreach {inst offset} $late {
         $name $offset $leaf [expr {$far / 1000.0}] [expr {$offset - $gain}]]
 }
 
-# ROUTING
-# The moved clock pins' old and new leaf nets are routed again.
-if {[llength $touched] > 0} {
-    foreach net [lsort -unique $touched] {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
-    set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-    pin_access
-    global_route -allow_congestion
-    detailed_route -output_drc $flow_dir/reports/eco_port_clocks_drc.rpt -droute_end_iter 3 -verbose 1
-    foreach net [lsort -unique $touched] {
-        if {[$net getWire] eq "NULL"} { error "eco: clock net [$net getName] has no wire after routing" }
-    }
+# The moved clock pins' old and new leaf nets lose their wires, which the next
+# session routes again.
+foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 
 write_db $::env(PORT_CLOCKS_OUT)

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-read_db $flow_dir/5_5_port_clocks.odb
+read_db $flow_dir/5_4_open_nets.odb
 
 # FILL
 # Decap cells placed after routing can break spacing to the wires, so only

@@ -136,27 +136,24 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/5_3_eco.md
 	set -o pipefail; EXTRACT_DB=$(FLOW_DIR)/5_3_eco.odb $(OPENROAD_RUN) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_extract.log
 	set -o pipefail; $(OPENROAD_RUN) flow/eco_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_report.log
 
-STAMP_INPUTS_5_4_open_nets = flow/eco_open_nets.tcl flow/settings.tcl
+# Fixes on the routed ECO: port registers of clk more than 47 ps after the
+# registers' mean move to an earlier leaf of their own branch (extracted
+# wires), and every net left open is routed.
+STAMP_INPUTS_5_4_open_nets = flow/eco_port_clocks.tcl flow/eco_open_nets.tcl flow/corners.tcl flow/settings.tcl \
+  constraints/func.sdc
 $(FLOW_DIR)/5_4_open_nets.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/stamps/5_4_open_nets.md5
+	set -o pipefail; PORT_CLOCKS_IN=$< PORT_CLOCKS_SPEF=$(FLOW_DIR)/5_3_eco.spef PORT_CLOCKS_OUT=$(FLOW_DIR)/5_4_port_clocks.odb \
+	  $(OPENROAD_RUN) flow/eco_port_clocks.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_4_port_clocks.log
 	set -o pipefail; $(OPENROAD_RUN) flow/eco_open_nets.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_4_open_nets.log
 
-# Port registers of clk more than 47 ps after the registers' mean move to an
-# earlier leaf of their own branch, on the extracted wires.
-STAMP_INPUTS_5_5_port_clocks = flow/extract.tcl flow/eco_port_clocks.tcl flow/corners.tcl flow/settings.tcl \
-  constraints/func.sdc
-$(FLOW_DIR)/5_5_port_clocks.odb: $(FLOW_DIR)/5_4_open_nets.odb $(FLOW_DIR)/stamps/5_5_port_clocks.md5
-	set -o pipefail; EXTRACT_DB=$(FLOW_DIR)/5_4_open_nets.odb $(OPENROAD_RUN) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_5_extract.log
-	set -o pipefail; PORT_CLOCKS_IN=$< PORT_CLOCKS_SPEF=$(FLOW_DIR)/5_4_open_nets.spef PORT_CLOCKS_OUT=$@ \
-	  $(OPENROAD_RUN) flow/eco_port_clocks.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_5_port_clocks.log
-
-route: $(FLOW_DIR)/5_5_port_clocks.odb
+route: $(FLOW_DIR)/5_4_open_nets.odb
 
 # FILL AND GDS
 # The GDS is streamed by the platform's own KLayout step, which wants the DEF in
 # its results folder.
 STAMP_INPUTS_final = flow/fill.tcl flow/settings.tcl
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/5_5_port_clocks.odb $(FLOW_DIR)/stamps/final.md5
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/5_4_open_nets.odb $(FLOW_DIR)/stamps/final.md5
 	set -o pipefail; $(OPENROAD_RUN) flow/fill.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_1_fill.log
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
