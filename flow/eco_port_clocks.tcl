@@ -12,10 +12,15 @@ read_corners {ss ff} $::env(PORT_CLOCKS_SPEF)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 set tolerance 47.0              ;# ps
-set margin 5.0                  ;# ps
+set stream_tolerance 27.0       ;# ps, px_* and pose_* registers
+set margin 3.0                  ;# ps
 
+# The latest arrival is SS's and the earliest FF's, with both corners loaded.
 proc arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
+}
+proc early_arrival {pin} {
+    return [get_property [get_pins $pin] arrival_min_rise]
 }
 proc worst {paths} {
     set slack 1e9
@@ -53,23 +58,42 @@ foreach path_end [find_timing_paths -to [get_ports * -filter "direction == outpu
         }
     }
 }
+
+# The specification holds the px_* and pose_* registers within 30 ps of the
+# mean, which make metrics measures on the routed block.
+set stream_registers [dict create]
+foreach path_end [find_timing_paths -from [get_ports {px_* pose_*} -filter "direction == input"] -path_delay max -corner ss \
+        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set inst [[$path_end pin] instance]
+    if {$inst ne "NULL"} { dict set stream_registers [sta::sta_to_db_inst $inst] 1 }
+}
+foreach path_end [find_timing_paths -to [get_ports {px_* pose_*} -filter "direction == output"] -path_delay max -corner ss \
+        -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+    foreach pin [[$path_end path] pins] {
+        if {[string match */CLK [get_full_name $pin]]} {
+            dict set stream_registers [sta::sta_to_db_inst [$pin instance]] 1
+            break
+        }
+    }
+}
 set late {}
 foreach inst [dict keys $port_registers] {
     if {$inst ni $registers} continue
     set offset [expr {[arrival [$inst getName]/CLK] - $mean}]
-    if {$offset > $tolerance} { lappend late $inst $offset }
+    set limit [expr {[dict exists $stream_registers $inst] ? $stream_tolerance : $tolerance}]
+    if {$offset > $limit} { lappend late $inst $offset $limit }
 }
-puts [format "eco port clocks: %d clk registers, mean %.1f ps, %d port registers, %d over %.0f ps" \
-    [llength $registers] $mean [dict size $port_registers] [expr {[llength $late] / 2}] $tolerance]
+puts [format "eco port clocks: %d clk registers, mean %.1f ps, %d port registers, %d over %.0f ps (%.0f ps for px_* and pose_*)" \
+    [llength $registers] $mean [dict size $port_registers] [expr {[llength $late] / 3}] $tolerance $stream_tolerance]
 
 set touched {}
 
 # MOVES TO AN EARLIER LEAF
 # A register may only move to a leaf below the same clock gate or port, which
-# is the first driver up its branch that is not a buffer. Of the leaves whose
-# registers arrive 10 ps inside the tolerance, or else within it, the nearest
-# one is taken whose gain leaves the register's setup at SS and its fanout's
-# hold at FF a margin.
+# is the first driver up its branch that is not a buffer. Of the leaves within
+# 40 um whose registers arrive 3 ps inside the tolerance, the one with the
+# least gain is taken that leaves the register's setup at SS and, with the
+# gain at FF, its fanout's hold at FF a margin.
 proc branch_root {net} {
     while 1 {
         set driver [$net getFirstOutput]
@@ -86,7 +110,8 @@ foreach inst $registers {
     if {[dict exists $leaves [$net getName]]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
-    dict set leaves [$net getName] [list [branch_root $net] [arrival [$inst getName]/CLK] [$driver getInst]]
+    dict set leaves [$net getName] [list [branch_root $net] [arrival [$inst getName]/CLK] [$driver getInst] \
+        [early_arrival [$inst getName]/CLK]]
 }
 proc distance {a b} {
     set box_a [$a getBBox]
@@ -94,24 +119,24 @@ proc distance {a b} {
     return [expr {abs([$box_a xMin] + [$box_a xMax] - [$box_b xMin] - [$box_b xMax]) / 2 +
                   abs([$box_a yMin] + [$box_a yMax] - [$box_b yMin] - [$box_b yMax]) / 2}]
 }
-foreach {inst offset} $late {
+foreach {inst offset register_tolerance} $late {
     set name [$inst getName]
     set clock_pin [$inst findITerm CLK]
     set root [branch_root [$clock_pin getNet]]
     set own [arrival $name/CLK]
+    set own_early [early_arrival $name/CLK]
     set data_slack [worst [find_timing_paths -to [get_pins $name/*] -path_delay max -corner ss]]
     set fanout_hold [worst [find_timing_paths -from [get_pins $name/CLK] -path_delay min -corner ff]]
     set best ""
-    foreach limit [list [expr {$tolerance - 10.0}] $tolerance] {
-        dict for {leaf info} $leaves {
-            lassign $info leaf_root leaf_arrival leaf_driver
-            if {$leaf_root ne $root || $leaf eq [[$clock_pin getNet] getName]} continue
-            set gain [expr {$own - $leaf_arrival}]
-            if {$leaf_arrival - $mean > $limit || $gain > $data_slack - $margin || $gain > $fanout_hold - $margin} continue
-            set far [distance $leaf_driver $inst]
-            if {$best eq "" || $far < [lindex $best 1]} { set best [list $leaf $far $gain] }
-        }
-        if {$best ne ""} break
+    dict for {leaf info} $leaves {
+        lassign $info leaf_root leaf_arrival leaf_driver leaf_early
+        if {$leaf_root ne $root || $leaf eq [[$clock_pin getNet] getName]} continue
+        set gain [expr {$own - $leaf_arrival}]
+        set early_gain [expr {$own_early - $leaf_early}]
+        set far [distance $leaf_driver $inst]
+        if {$leaf_arrival - $mean > $register_tolerance - 3.0 || $far > 40000 ||
+            $gain > $data_slack - $margin || $early_gain > $fanout_hold - $margin} continue
+        if {$best eq "" || $gain < [lindex $best 2]} { set best [list $leaf $far $gain] }
     }
     if {$best eq ""} {
         puts [format "eco port clocks: %s %+.1f ps, kept (setup %.1f ps, fanout hold %.1f ps)" $name $offset $data_slack $fanout_hold]
@@ -124,6 +149,57 @@ foreach {inst offset} $late {
     $clock_pin connect $target
     puts [format "eco port clocks: %s %+.1f ps, clock from %s (%.1f um away), about %+.1f ps" \
         $name $offset $leaf [expr {$far / 1000.0}] [expr {$offset - $gain}]]
+}
+
+# MACRO CLOCK LEAD
+# The macros' clock pins must lead the registers' mean by 25 to 75 ps at SS
+# (specification, Clock trees). Where a pin leads by less than 30 ps, its
+# tap buffer skips one stage of the delay chain before it, if the lead then
+# stays within 70 ps and the setup of the paths into the macro keeps the
+# margin, and a delay cell left without loads is removed.
+set seen_buffers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach clock_pin [$inst getITerms] {
+        if {[$clock_pin getNet] eq "NULL" || [[$clock_pin getMTerm] getSigType] ne "CLOCK"} continue
+        set pin_name [$inst getName]/[[$clock_pin getMTerm] getName]
+        if {[lmap clock [get_property [get_pins $pin_name] clocks] { get_name $clock }] ne "clk"} continue
+        set lead [expr {$mean - [arrival $pin_name]}]
+        if {$lead >= 30.0} continue
+        set driver [[$clock_pin getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        if {[$buffer getName] in $seen_buffers} continue
+        lappend seen_buffers [$buffer getName]
+        set buffer_input [$buffer findITerm A]
+        set stage_driver [[$buffer_input getNet] getFirstOutput]
+        if {$stage_driver eq "NULL"} continue
+        set stage [$stage_driver getInst]
+        set stage_input [$stage findITerm A]
+        set gain [expr {[arrival [$buffer getName]/A] - [arrival [$stage getName]/A]}]
+        set setup [worst [find_timing_paths -to [get_pins [$inst getName]/*] -path_delay max -corner ss]]
+        if {$lead + $gain > 70.0 || $gain > $setup - $margin} {
+            puts [format "eco port clocks: macro pin %s leads by %.1f ps, kept (gain %.1f ps, setup %.1f ps)" $pin_name $lead $gain $setup]
+            continue
+        }
+        set skipped [$buffer_input getNet]
+        set feed [$stage_input getNet]
+        $buffer_input disconnect
+        $buffer_input connect $feed
+        lappend touched $feed
+        puts [format "eco port clocks: macro pin %s leads by %.1f ps, %s skips %s, about %.1f ps" \
+            $pin_name $lead [$buffer getName] [$stage getName] [expr {$lead + $gain}]]
+        if {[$skipped getITermCount] == 1} {
+            set stage_name [$stage getName]
+            $stage_input disconnect
+            [$stage findITerm Y] disconnect
+            odb::dbInst_destroy $stage
+            odb::dbNet_destroy $skipped
+            puts "eco port clocks: $stage_name removed"
+        } else {
+            lappend touched $skipped
+        }
+    }
 }
 
 # The moved clock pins' old and new leaf nets lose their wires, which the next

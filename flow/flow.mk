@@ -136,9 +136,10 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/5_3_eco.md
 	set -o pipefail; EXTRACT_DB=$(FLOW_DIR)/5_3_eco.odb $(OPENROAD_RUN) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_extract.log
 	set -o pipefail; $(OPENROAD_RUN) flow/eco_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_report.log
 
-# Fixes on the routed ECO: port registers of clk more than 47 ps after the
-# registers' mean move to an earlier leaf of their own branch (extracted
-# wires), and every net left open is routed.
+# Fixes on the routed ECO: port registers of clk more than 47 ps (px_* and
+# pose_* registers 27 ps) after the registers' mean move to an earlier leaf of
+# their own branch, a macro clock pin leading by less than 30 ps skips a
+# delay stage (extracted wires), and every net left open is routed.
 STAMP_INPUTS_5_4_open_nets = flow/eco_port_clocks.tcl flow/eco_open_nets.tcl flow/corners.tcl flow/settings.tcl \
   constraints/func.sdc
 $(FLOW_DIR)/5_4_open_nets.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/stamps/5_4_open_nets.md5
