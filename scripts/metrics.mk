@@ -9,8 +9,10 @@ metrics:
 
 # WORST PATHS
 # The database is no prerequisite, so that this target never starts the flow.
+# The final database's wires differ from the ECO's after the fix stage, so it
+# is read with the views' SPEF, which make views extracts from it.
 WORST_DB ?= $(FLOW_DIR)/final.odb
-WORST_SPEF ?= $(dir $(WORST_DB))5_3_eco.spef
+WORST_SPEF ?= $(if $(filter %/final.odb,$(WORST_DB)),$(BUILD)/views/bandicoot_aln.spef,$(dir $(WORST_DB))5_3_eco.spef)
 WORST_DIR ?= $(BUILD)/worst_paths
 
 worst-paths:
