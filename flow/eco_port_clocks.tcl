@@ -202,6 +202,27 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A leaf buffer left without loads goes, with its net, because the router
+# stops on a pin that no guide reaches (DRT-0222).
+set emptied {}
+foreach net [lsort -unique $touched] {
+    if {[catch {$net getITermCount} count] || $count != 1 || [$net getBTermCount] > 0} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    set buffer_name [$buffer getName]
+    foreach iterm [$buffer getITerms] { if {[$iterm getNet] ne "NULL"} { $iterm disconnect } }
+    odb::dbInst_destroy $buffer
+    lappend emptied $net
+    lappend touched $input
+    puts "eco port clocks: $buffer_name removed, its leaf has no load"
+}
+foreach net $emptied {
+    set touched [lsearch -all -inline -not -exact $touched $net]
+    odb::dbNet_destroy $net
+}
+
 # The moved clock pins' old and new leaf nets lose their wires, which the next
 # session routes again.
 foreach net [lsort -unique $touched] {
