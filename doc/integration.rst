@@ -116,33 +116,37 @@ Inside the block ``px_ready`` then has 320 ps from the mean clock arrival.
 Power
 -----
 
-``VDD`` and ``VSS`` pins are the M8 and M9 straps, 1.6 um wide at a pitch of
-10.8 um for each net. The M9 straps run north to south across the whole
-block, and the chip feeds them from above, along their length. A strap fed
-only at the north and south edges would drop about 13 mV (1.9%) along its
-own length (estimate). Fed at points at most 21.6 um apart along each strap,
-the drop in M9 is about 0.5 mV.
+``VDD`` and ``VSS`` pins are the M8 and M9 straps, 1.6 um wide. Each net has
+an M8 strap every 10.8 um and an M9 strap every 21.6 um. The M9 straps run
+north to south across the whole block, and the chip feeds them from above,
+along their length. A strap fed only at the north and south edges would drop
+about 13 mV (1.9%) along its own length (estimate). Fed at points at most
+21.6 um apart along each strap, the drop in M9 is about 0.5 mV.
 
-The block's limit is 3% per rail at TT, from its M9 pins to the cells, and
-the chip grid's drop to those pins comes on top of it. The chip team budgets
-its own grid with the figures below.
+Static drops add from the bumps to the cells, so the 3% per rail of the
+requirements is shared between the chip and the block.
+
+===========================================  =========  ==============================
+part                                         share      figure
+===========================================  =========  ==============================
+chip grid and bumps to the block's M9 pins   2.0%       chip's own
+block, from its M9 pins to the cells         1.0%       0.93% VDD, 0.95% VSS (r25)
+total per rail, at 0.7 V                     3.0%
+===========================================  =========  ==============================
 
 =======================================  ==============================================
 item                                     value
 =======================================  ==============================================
-power on the workload, TT                73.8 mW (62.0 mW in the macros, estimate)
+power on the workload, TT                73.9 mW (62.0 mW in the macros, estimate)
 current per rail at 0.7 V                about 105 mA
 feed assumed                             every M9 pin shape of the rail, as a source
-static drop, ``VDD``                     2.56%, 17.9 mV (run record r21)
-static drop, ``VSS``                     2.64%, 18.5 mV (run record r21)
-worst point                              west edge of vote bank 0
+worst point                              register files of vote banks 0 and 2
 =======================================  ==============================================
 
 The macro power comes from typical-only views, so the current and the drop
-are estimates. The drop was measured with the whole length of each M9 strap
-as a source. A chip grid that reaches the straps only at their ends adds the
-strap's own drop along its length, about 1.9% (estimate), so the chip grid
-should feed the straps along their length.
+are estimates. The block's drop was measured with the whole length of each
+M9 strap as a source, so the chip grid must feed the straps along their
+length within its own 2.0%.
 
 Hand-off views
 --------------
@@ -155,36 +159,36 @@ files stay in ``build/views/work`` and the logs in ``build/views/logs``.
 ================  ==================  ==============================  ======================  ===========
 view              corner or mode      file                            built by                checksum
 ================  ==================  ==============================  ======================  ===========
-layout            all                 ``bandicoot_aln.gds``           ``make final``, copied  1bb1e647e86
-abstract          all                 ``bandicoot_aln.lef``           ``abstract.tcl``        f7f0656ec24
-timing, late      SS (0.63 V, 100 C)  ``bandicoot_aln_ss.lib``        ``timing_model.tcl``    061743e9574
-timing, early     SS                  ``bandicoot_aln_ss_early.lib``  ``timing_model.tcl``    25bd37e24b3
-timing, late      FF (0.77 V, 0 C)    ``bandicoot_aln_ff.lib``        ``timing_model.tcl``    1347725a3b4
-timing, early     FF                  ``bandicoot_aln_ff_early.lib``  ``timing_model.tcl``    5e842b3d409
-netlist           all                 ``bandicoot_aln.v``             ``netlist.tcl``         f3afef46c21
-physical netlist  all                 ``bandicoot_aln_physical.v``    ``netlist.tcl``         a5201f83d93
-parasitics        one RC corner       ``bandicoot_aln.spef``          ``parasitics.tcl``      4983f742b94
-constraints       func                ``func.sdc``                    ``constraints.tcl``     ec7d2e72c9e
-constraints       shift               ``shift.sdc``                   ``constraints.tcl``     54d12dffbea
+layout            all                 ``bandicoot_aln.gds``           ``make final``, copied  affd1076331
+abstract          all                 ``bandicoot_aln.lef``           ``abstract.tcl``        9ebe7e7ffdb
+timing, late      SS (0.63 V, 100 C)  ``bandicoot_aln_ss.lib``        ``timing_model.tcl``    ce64b0c198d
+timing, early     SS                  ``bandicoot_aln_ss_early.lib``  ``timing_model.tcl``    1021b5f0fb9
+timing, late      FF (0.77 V, 0 C)    ``bandicoot_aln_ff.lib``        ``timing_model.tcl``    44362c9e4f8
+timing, early     FF                  ``bandicoot_aln_ff_early.lib``  ``timing_model.tcl``    2d6df8c156d
+netlist           all                 ``bandicoot_aln.v``             ``netlist.tcl``         be96cf4bceb
+physical netlist  all                 ``bandicoot_aln_physical.v``    ``netlist.tcl``         2bc154f7a1a
+parasitics        one RC corner       ``bandicoot_aln.spef``          ``parasitics.tcl``      428dcbfdf96
+constraints       func                ``func.sdc``                    ``constraints.tcl``     5ee5519311f
+constraints       shift               ``shift.sdc``                   ``constraints.tcl``     3f38a41c34f
 ================  ==================  ==============================  ======================  ===========
 
 The checksum column holds the first 11 digits of the SHA-256 of each file
-as ``make views`` built it on the signed-off database of run record r21 (the flow of commit 202c445); a file with
-another sum is not the delivered one. The full sums:
+as ``make views`` built it on the database of run record r25 (the flow of
+commit 13ecdd6); a file with another sum is not the delivered one. The full sums:
 
 ::
 
-    1bb1e647e86a675e06bae3de73a08b7c6386ee67352c2fbb4724bf679d8aa384  bandicoot_aln.gds
-    f7f0656ec248da907d2e259826bb19bb3b190a0e71a8b44ac282d3acd41dd789  bandicoot_aln.lef
-    061743e95741fb37c46a1642c331ad241647fcc79a93eef4dfd68e1f397cd672  bandicoot_aln_ss.lib
-    25bd37e24b3ff22079c838fdbefa52b49f705193f8546c83e36642666739bb7a  bandicoot_aln_ss_early.lib
-    1347725a3b40f06d5a36f8caad48bd859c8603ca7540abdc48c065174f08d145  bandicoot_aln_ff.lib
-    5e842b3d4099b5f3ae7538d45a0872a39d4af864f6a5dc44682979c91ce112ad  bandicoot_aln_ff_early.lib
-    f3afef46c21138a73e3bc5a47e5492ba10bbbffa7ef0bc72463a7d705e3e769f  bandicoot_aln.v
-    a5201f83d93e73b278ea6ab32376c6de95eeeb23d51f64664e74fcb05dab7829  bandicoot_aln_physical.v
-    4983f742b943984f2f75ce1a549069be0d81dee7bafbdd29914a48f2c3b17bb0  bandicoot_aln.spef
-    ec7d2e72c9eeda6bf8e4052df93330e68eb508f72281b59691d602f4069a7077  func.sdc
-    54d12dffbea2f71708d383e9819a2439e050bf82cd20cda2ebd325ee4b09c4fb  shift.sdc
+    affd1076331d92c1a4302494f997e374cefea0df078593be82bb34c1d40790ce  bandicoot_aln.gds
+    9ebe7e7ffdbad1babcc3e17fc82580fbfc64f2df842ffc6eb5fa3eacead2d37d  bandicoot_aln.lef
+    ce64b0c198d2476e57e8b638c7325c064dac25de0a8605b19876766c81ebbd68  bandicoot_aln_ss.lib
+    1021b5f0fb99ddd35d2856387056e3765d3d6192d6520352fa5384d87b59ebf4  bandicoot_aln_ss_early.lib
+    44362c9e4f8a935ceaa77eb7a0e392bfcc17fb7aa1d7c2a968abc847896ed215  bandicoot_aln_ff.lib
+    2d6df8c156d7f67e308f2f9d3df7a75419f5264f7a57a7cae3cd6a73fe62f06d  bandicoot_aln_ff_early.lib
+    be96cf4bcebece94616372f72fb2e88d43b77ddbfec36d3b0fdd939b389284d1  bandicoot_aln.v
+    2bc154f7a1a9b0232d2f963d07c01cd9a1638baa47607033e5c2d44d81117d29  bandicoot_aln_physical.v
+    428dcbfdf96aa5e05f7842f61067352c4e8bf2f8f157f2433c98f90f61e01d8f  bandicoot_aln.spef
+    5ee5519311f6ccc3a81c4ac2416de3374cb53d773f69ccece8e0fd853fec5bdd  func.sdc
+    3f38a41c34f429175e27d4d2b81f3a4c8c3b62e4c680ccdabb1f74b7b7ebf543  shift.sdc
 
 
 Layout and abstract. The GDS has the block as its one top cell over the die.
@@ -195,7 +199,8 @@ in the Bandicoot-ALN specification, section Pins. It obstructs M1 to M7 over
 the whole block but for an opening of one track around each signal pin, so
 that the chip reaches the pins from outside. M8 and M9 hold only the supply
 straps, which are the ``VDD`` and ``VSS`` pins (1.6 um wide, one strap of
-each net every 21.6 um), and carry no obstruction.
+each net every 10.8 um on M8 and every 21.6 um on M9), and carry no
+obstruction.
 
 Netlists. ``bandicoot_aln.v`` holds the logic with scan and the ten macros,
 for simulation and for timing with the SPEF. ``bandicoot_aln_physical.v``
@@ -216,7 +221,7 @@ flat run, which a hold check at the chip would have taken. The views give:
 - ``VDD`` and ``VSS`` as ``pg_pin`` at the voltage of the kit's libraries of
   the corner (0.63 V at SS, 0.77 V at FF), with the operating conditions of
   those libraries, and every signal pin names them as its related supplies;
-- the outline (28,022.76 um2) as the area;
+- the outline (27,986.60 um2) as the area;
 - each pin's own capacitance, without the 5 fF port load of the block's SDC,
   which the first views had added to every pin;
 - the clock insertion delay of ``clk`` and ``apb_pclk`` as minimum and maximum
@@ -267,21 +272,21 @@ and the run fails beyond it, or where one run finds a path and the other
 none. The two reset inputs, timed as synchronous at the top level, must come
 out no better than in the flat run.
 
-On the signed-off database (``make views`` in run record r21):
+On the database of run record r25 (``make views``):
 
 ======  ===========  ==================  ==================  ==========================
 corner  slacks       largest difference  largest difference  ``rst_n``, ``apb_presetn``
         compared     in setup            in hold
 ======  ===========  ==================  ==================  ==========================
-SS      660          +1.18 ps            +1.18 ps            top level at most flat
-FF      660          +0.66 ps            -0.65 ps            top level at most flat
+SS      660          +1.20 ps            +1.18 ps            top level at most flat
+FF      660          +0.64 ps            -0.64 ps            top level at most flat
 ======  ===========  ==================  ==================  ==========================
 
 A positive difference is a top-level slack above the flat one. The budgets
 of section Port budgets count from the mean clock arrival at the block's
-registers. After a sharp edge at the pin it lies at 331.1 ps (late) and
-285.7 ps (early) for ``clk`` and at 61.4 ps and 52.2 ps for ``apb_pclk`` at
-SS, and at 203.6 ps, 176.9 ps, 37.6 ps and 32.3 ps at FF (run record r21). A chip run that
+registers. After a sharp edge at the pin it lies at 332.1 ps (late) and
+291.8 ps (early) for ``clk`` and at 66.0 ps and 56.1 ps for ``apb_pclk`` at
+SS, and at 204.2 ps, 179.8 ps, 41.4 ps and 35.6 ps at FF (run record r25). A chip run that
 applies the budgets at the block's pins counts them from these arrivals.
 
 Constraints. The SDC of each mode is the committed one as read with the tree
@@ -320,19 +325,19 @@ the pose output. We change ``THRESHOLD`` and ``GATE`` only while
 Open items
 ----------
 
-- The block is signed off: ``make signoff`` from an empty build folder,
-  with the flow of commit 202c445, gave SIGNOFF PASS with no pending row
-  (run record r21), and the release run passed on the same database. The
-  views above come from that run.
-- The ``clk`` insertion delay at the registers is 319.1 to 402.9 ps at SS and
-  176.5 to 236.8 ps at FF; the port registers lie within 14.5 ps (SS) and
-  18.8 ps (FF) of the mean arrival (``make metrics``, run record r21). The
+- The block is not signed off. On the database of run record r25,
+  ``make signoff`` gave SIGNOFF PASS with sign-off's port skew at 47.2 ps
+  (at most 50), but ``make metrics`` found the ``pose_*`` registers up to
+  39.9 ps after the registers' mean at SS, where the specification allows
+  30 ps; the miss is listed in ``signoff/pending``. The port budgets count
+  from the mean, so a late pose register takes that much from the 520 ps
+  inside the block on its path. The views above come from that database.
+- The ``clk`` insertion delay at the registers is 306.0 to 432.4 ps at SS and
+  171.9 to 259.7 ps at FF, and the macro clock pins lead the registers'
+  mean by 30.5 to 72.8 ps at SS (``make metrics``, run record r25). The
   SRAM macros have typical views only, so the power and IR-drop figures are
   estimates.
-- The ECO stage of r21 rerouted only six windows around its changed nets
-  (5.1% of the die) and kept the block's first route elsewhere; the
-  router's check of those windows kept 23 markers that were there before
-  the ECO's wires (end-of-line and spacing) and found none
-  that it marks again in a box of its own. The kit's DRC passes.
+- The block's static IR drop leaves 0.05% of its 1.0% share (0.95% on
+  ``VSS``).
 - ``STATUS.idle`` rises only after its terms have held for 16 cycles, which
   covers the end-of-field marker travelling from the extractor into a list.

@@ -20,8 +20,12 @@ router's check of the block found eight new markers, and no sign-off run
 was made. r20 is the flow's first run of the ECO stage in windows, from
 r14's routed database, and r21 the same flow built from an empty folder.
 r22 tried held wires kept from the window's router on r20's placed ECO;
-the guard rejected it and no sign-off run was made. ``signoff.csv`` holds
-the figures of the last whole sign-off run (r21).
+the guard rejected it and no sign-off run was made. r23 laid out the run-bit
+repair and the macro straps from an empty folder and failed sign-off on
+open nets and port skew. r24 and r25 ran the fix stage on r23's routed ECO;
+both passed sign-off, and each missed a clock target of ``make metrics``
+(r25: the pose registers, listed in ``signoff/pending``). ``signoff.csv``
+holds the figures of the last whole sign-off run (r25).
 
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 record  commit   stage reached       WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)
@@ -49,6 +53,9 @@ r19     d4c4672  ECO route trial     ,         ,         ,           ,         ,
 r20     5d6c7e3  SIGNOFF PASS        +34.1     0         +5.1        0         0    10,448 cells
 r21     202c445  SIGNOFF PASS        +34.2     0         +5.1        0         0    10,448 cells
 r22     202c445  ECO route trial     ,         ,         ,           ,         ,    ,
+r23     b5ad02e  SIGNOFF FAIL        +8.2      0         +5.8        0         0    10,477 cells
+r24     cab48cc  SIGNOFF PASS        +8.2      0         +5.4        0         0    10,477 cells
+r25     13ecdd6  SIGNOFF PASS        +8.2      0         +2.5        0         0    10,477 cells
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 
 A comma marks a figure that the stage does not give.

@@ -11,23 +11,29 @@ emits a 128-bit pose record per field. It is one flat ASAP7 hard macro, top
 
 ![routed layout](doc/bandicoot_aln_routed.png)
 
-The picture is the routed and filled database of run r21 (drawn by
+The picture is the routed and filled database of run r25 (drawn by
 `flow/image.tcl`, reduced to 64 colours): keypoint lists at the west, hash
 banks and vote banks in pairs along the north and south edges, pixel pins
 west, pose pins east, APB and scan south between the south macros, `clk` and
 `rst_n` north. The placed database is `doc/bandicoot_aln_placed.png`.
 
-**Status: signed off with the flow of commit 202c445.** One call of
-`make signoff SIGNOFF_ARGS=--record FLOW_THREADS=12 THREADS=8` built the
-block from an empty build folder on a clean clone of 202c445, with the ECO
-stage routing windows around its changed nets, and the whole
-`signoff run --record` on that database gave `SIGNOFF PASS bandicoot_aln:
-28 passed` with `signoff/pending` empty (run record r21). The own checks
-(`scan-sim`, `metrics`, `check-floorplan`, `worst-paths`, `make xsim`) and
-`make views` passed on the same database in the same call, and
-`signoff run --release` on it gave `SIGNOFF PASS bandicoot_aln: 29 passed`.
-Release 1.0 (run record r14, the flow of commit 47e46e6, with the
-whole-block ECO route) gave the same figures to within 0.7 ps.
+**Status: not signed off.** `signoff run` passes, but one of the
+specification's clock targets that `make metrics` checks is missed and
+stands in `signoff/pending`: the `pose_*` registers lie up to 39.9 ps after
+the registers' mean clock arrival at SS, against 30 ps (run record r25).
+The flow of commit b5ad02e (the run-bit repair and the macro straps) built
+the block from an empty build folder on a clean clone (run record r23); its
+sign-off failed on open nets and port skew left by the ECO stage. The fix
+stage of commit 13ecdd6 then ran on r23's routed ECO in a clean clone whose
+build folder was a copy of r23's (the stamps matched, so make started at the
+new stage), and `make signoff SIGNOFF_ARGS=--record FLOW_THREADS=12
+THREADS=8` gave `SIGNOFF PASS bandicoot_aln: 27 passed` (the lock check
+not applicable there) with the own checks `scan-sim`, `check-floorplan`,
+`worst-paths`, `make xsim` and `make views` passing and `make metrics`
+failing on that one figure (run record r25). `signoff run --release` was not
+run on this database. Release 1.0 (run record r14) and the signed-off
+rebuild r21 (the flow of commit 202c445) predate the run-bit repair and the
+1.0% IR-drop share.
 The block is flat, so its flat timing is its own timing.
 
 **RTL freeze.** The RTL of commit 497ca67 is frozen, and with it the outline:
@@ -39,25 +45,25 @@ changes need a reason from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, SS, func | 1.0 ns | setup met in every mode and corner, +34.2 ps at SS func | `signoff run`, r21 |
-| hold | met at SS, TT, FF | met in both modes: +17.3 ps SS, +14.5 ps TT, +5.1 ps FF | `signoff run`, r21 |
-| vote loop | one cycle, no exception | +133.0 ps at SS, register to register, no exception | `make worst-paths`, r21 |
-| throughput | 16,384 cycles per field | 16,384 (`FIGURE cycles_per_field`) | bench `workload`, r21 |
-| function on the netlist | bench, equivalence | pass: equivalence, RTL match and the bench on the final netlist | `signoff run`, r21 |
-| hot-bin run | 2,000 consecutive four-vote cycles | 2,304, model-exact | bench `hotbin`, r21 |
-| outline | about 1.6:1, 52% | 204.93 x 129.60 um core (1.58:1), 52.0% at the floorplan, 57.3% routed | `signoff run`, r21 |
-| cells | about 50,000 planned, corrected by the first synthesis to 72,038 (REFINE_LANES = 2; 78,911 at 4, r01); at most 1.5 times the plan | 72,028 synthesized, 72,953 standard cells routed | `signoff run`, r21 |
-| SLVT share | at most 32% | 8.7% of standard cells | `make metrics`, r21 |
-| scan | full scan, chains under 500 | 26 chains, at most 468 flops, ordered by clock leaf, all shift a pattern | `make scan-sim`, r21 |
-| `clk` insertion delay, SS | at most 500 ps | 319.1 to 402.9 ps, registers within 56.8 ps | `make metrics`, r21 |
-| macro clock lead, SS | 25 to 75 ps | 32.3 to 53.3 ps | `make metrics`, r21 |
-| port registers from the mean arrival | within 30 ps | +14.5 ps SS, +18.8 ps FF (`make metrics`); 27.0 ps (sign-off's clocks check, at most 50 ps) | r21 |
-| tree-stage hold buffers | (specification, Clock trees) | 1,571 (r08: 8,518) | r11, r14, r21 |
-| routing | no violation, M2 to M7 | 0 kit DRC violations, no open or short, LVS clean | `signoff run`, r21 |
-| slew | 320 ps at SS | no pin over the limit (worst 300.1 ps) | `signoff run`, r21 |
-| static IR drop | 3% per rail | 2.56% VDD, 2.64% VSS (18.5 mV) at 73.8 mW (TT) | `signoff run`, r21 |
-| function | bench, coverage, mutants | pass: 98.9% lines, 98.6% branches, 96.7% mutants killed | `signoff run`, r21 |
-| no unknown control output after reset | none | none in the four-state run | `make xsim`, r21 |
+| main clock, SS, func | 1.0 ns | setup met in every mode and corner, +8.2 ps at SS func | `signoff run`, r25 |
+| hold | met at SS, TT, FF | met in both modes: +19.0 ps SS, +14.0 ps TT, +2.5 ps FF | `signoff run`, r25 |
+| vote loop | one cycle, no exception | +120.6 ps at SS, register to register, no exception | `make worst-paths`, r25 |
+| throughput | 16,384 cycles per field | 16,384 (`FIGURE cycles_per_field`) | bench `workload`, r25 |
+| function on the netlist | bench, equivalence | pass: equivalence, RTL match and the bench on the final netlist | `signoff run`, r25 |
+| hot-bin run | 2,000 consecutive four-vote cycles | 2,304, model-exact | bench `hotbin`, r25 |
+| outline | about 1.6:1, 52% | 204.66 x 129.60 um core (1.58:1), 52.0% at the floorplan, 57.5% routed | `signoff run`, r25 |
+| cells | about 50,000 planned, corrected by the first synthesis to 72,038 (REFINE_LANES = 2; 78,911 at 4, r01); at most 1.5 times the plan | 71,913 synthesized, 73,212 standard cells routed | `signoff run`, r25 |
+| SLVT share | at most 32% | 6.0% of standard cells | `make metrics`, r25 |
+| scan | full scan, chains under 500 | 26 chains, at most 469 flops, ordered by clock leaf, all shift a pattern | `make scan-sim`, r25 |
+| `clk` insertion delay, SS | at most 500 ps | 306.0 to 432.4 ps, registers within 70.7 ps | `make metrics`, r25 |
+| macro clock lead, SS | 25 to 75 ps | 30.5 to 72.8 ps | `make metrics`, r25 |
+| port registers from the mean arrival | within 30 ps | **missed**: +39.9 ps SS (`pose_out.pose_data[1]`), +29.6 ps FF (`make metrics`); 47.2 ps (sign-off's clocks check, at most 50 ps) | r25 |
+| tree-stage hold buffers | (specification, Clock trees) | 1,697 (r08: 8,518) | r23 |
+| routing | no violation, M2 to M7 | 0 kit DRC violations, no open or short, LVS clean | `signoff run`, r25 |
+| slew | 320 ps at SS | no pin over the limit | `signoff run`, r25 |
+| static IR drop | 1.0% per rail (the block's share of 3%) | 0.93% VDD, 0.95% VSS (6.66 mV) at 73.9 mW (TT) | `signoff run`, r23, r25 |
+| function | bench, coverage, mutants | pass: 99.1% lines, 98.8% branches, 96.7% mutants killed | `signoff run`, r25 |
+| no unknown control output after reset | none | none in the four-state run | `make xsim`, r25 |
 
 Figures name the run record in `runs/` that made them. Commit and date are in
 that record.
@@ -120,50 +126,73 @@ router's DRC of each window before and after (`reports/eco_check.txt`)
 must show no new marker that it marks again in a box of its own. A removed
 cell, windows over a quarter of the die, a failed window, any other change
 to a held wire or a new marker send the stage to the whole-block route of
-release 1.0 instead (`reports/eco_route_status.txt` names the reason).
+release 1.0 instead (`reports/eco_route_status.txt` names the reason). A fix stage
+then runs on the routed ECO (`flow/eco_port_clocks.tcl`,
+`flow/eco_open_nets.tcl`): every register of `clk` on a port path that
+arrives more than 47 ps (on a `px_*` or `pose_*` path 27 ps) after the
+registers' mean at SS moves its clock pin to an earlier leaf below the same
+clock gate, a macro clock pin that leads the mean by less than 30 ps has
+its tap buffer skip one delay stage, the nets of every resized cell
+lose their wires, and every signal net without a wire is routed again; the
+stage fails if one stays open.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys,
 Verilator, Icarus Verilog, KLayout (the GDS stream), Python 3 with NumPy.
 
+## Trial scripts
+
+Scripts and patches of earlier trials stay in `runs/`, outside the build and
+CI, each for the commit at which it runs: `runs/r16_scripts` (271a8b0),
+`runs/r18_scripts` (patches on 2f20c7f), `runs/r19_scripts/windows.patch`
+(d4c4672), `runs/r22_scripts/held_fixed.patch` (202c445) and
+`runs/r23_scripts/ir_estimate.tcl`, the static drop of a placed database
+used to compare grids (any commit from b5ad02e on, run by hand with the
+settings that its first lines name). make applies none of them.
+
 ## Open items
 
-`signoff/pending` is empty. Open beyond sign-off:
+`signoff/pending` holds one row, the port register clocks below. Open:
 
-- The ECO stage routes windows by default (run records r19 to r21). Its
-  guard against the router's DRC counts a new marker only when a check in
-  a 2 um box marks it again, because the router gives markers in
-  window-sized boxes that it does not give around the same spots and that
-  sign-off does not flag (7 in r20, 24 in r21); a real marker that the
-  router shows only in the larger box would pass the guard, and sign-off
-  stays the judge. A held net whose wire the window's router removed
-  altogether would not be listed as a change. The windows hold the clock
-  trunks (nets with a non-default rule) as they are, and the router spends
-  most of a large window's time on their markers, which it cannot move
-  (the longest window took 13 min 59 s in r21).
-- The whole-block ECO route (now the fallback) ends with about 200 router markers where the
-  clock nets' pin shapes keep only the kit's spacing, not their
-  non-default rule's wider one; the stage does not fail on them, and
-  sign-off's DRC on the kit's rules passes (r12, r14). Why the second
-  route of the same clock nets marks them was not established.
-- DRT-1231 (a pin without an access point) stopped every whole-block ECO
-  route at the SE pin of `pose_out.pose_data[68]` (r08 to r18), and the
-  fallback still routes that pin's net anew. r19 reproduced the error in a
-  window: it comes where a worker holds part of a pin but not its access
-  point, on a net whose wire the router read from the database rather than
-  routed, and it went when the grid moved by one cell or the net was routed
-  in the session. In r22 the reproduction routed without
-  the error when the held nets were special rather than the router's
-  ordinary nets, but the router then either stops writing its result
-  back (DRT-0300), routes over held wires that it does not read, or, with
-  the held wires given to it as special wires, keeps no corner spacing to
-  them (127 new markers); held nets marked do-not-touch, or a held wire
-  encoded as FIXED, still gave the error. So the flow keeps held nets
-  ordinary. Why the
-  router fails on read wires is inside the router and is not fixed. The
-  windows route every net that lies wholly in them, so read wires remain
-  only on nets that cross a window's edge; a window that stops on the
-  error sends the stage to the whole-block route, which keeps its retry.
+- The static IR drop is 0.95% on `VSS` and 0.93% on `VDD` against the
+  block's 1.0% (run records r23, r24), at the register files of vote banks
+  0 and 2, so little is left for a change of macro power. The macro power
+  rests on typical-only views and the stated macro power, so these figures
+  are estimates. The grid estimate of `runs/r23_scripts/ir_estimate.tcl`
+  gave 4.1 mV where sign-off gave 6.7 mV; it ranks grids but does not
+  predict sign-off.
+- Setup at SS is +8.2 ps (`keypoint_extract.read_q` to `keypoint_list`), and
+  hold at FF +2.5 ps, against +34.2 and +5.1 ps in r21. Whether the RTL
+  change or the macro straps (22% of the M5 tracks over the register files)
+  took the setup was not separated.
+- In r23 three of the ECO's five windows stopped, one on DRT-1231 and two on
+  DRT-0206 (a net of the window left with a pin unreached), and the stage
+  fell back to the whole-block route, which met DRT-1231 once more and
+  routed that net anew. Why the router fails there is inside the router (run
+  records r19, r22). The guard's re-check in a 2 um box and a held wire that
+  a window removes altogether remain as in r21.
+- The whole-block ECO route left five nets of added hold buffers without
+  guides or wires; why the incremental global route gave them none was not
+  established. Its routing session also misses a resized cell whose name is
+  escaped, because it reads the change lists as Tcl lists. Both are caught
+  by the fix stage, which routes such nets again, and `flow/eco_route.tcl`
+  is left as it is so that make rebuilds the signed-off database.
+- Port register clocks (listed in `signoff/pending`): the pose registers
+  lie up to 39.9 ps after the mean at SS against the specification's 30 ps.
+  The fix stage moved eleven of them to one leaf about 30 um away and judged
+  the moves without the wire and load that they added to that leaf, so they
+  came out later than its estimate. Sign-off's port skew (47.2 ps, at most
+  50) rests on the same stage for the registers at chain ends below the
+  vote banks' clock gates; the tree stage feeds only the `px_*` and
+  `pose_*` leaves from higher up, and only on the placed estimate.
+- The extractor's ready to the skid buffer is now a function of the room
+  flag, the open field and the beat's run bit rather than a flop, which
+  lengthens the paths into the skid buffer and the extractor's clock gate;
+  sign-off timing passes with it.
+- A field closed short by a `px_sof` accepted after the clear can be
+  followed by that `px_sof` and two more beats at the port, since the
+  closing beat is taken and dropped rather than held (interface, Run bit;
+  bench run `run_oneshot`).
 - Global routing's estimate put the loads of two high-fanout placement
   buffers at 193 ps where the routed block gives 334 ps, so the ECO adds
   two buffers for slew each time (r11).
