@@ -121,7 +121,10 @@ moved to ``clknet_leaf_85_clk_regs`` about 30 um away, and the stage judged
 each move by that leaf's arrival before the moves, without the wire and the
 eleven loads that they added. The miss stands in ``signoff/pending``. The
 stage should judge a move with the new wire estimated, and spread the moves
-over several leaves; that was not run. ``signoff run --release`` was not
+over several leaves; that was not run. All eleven sit on ``clknet_leaf_60_clk_regs``; feeding
+that leaf from one level up its branch, as the tree stage does, would gain
+53.4 ps at SS (28.1 ps at FF), which overshoots the mean by about 20 ps (a
+trial of the stage's first session on r23's ECO, not routed). ``signoff run --release`` was not
 run on this database.
 
 =======================  ==============  ==============  ==============
