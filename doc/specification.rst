@@ -484,12 +484,37 @@ before the tree is built.
   flops and ports, and the flops of one leaf net follow each other, so that a
   shift path leaves its leaf only where the chain leaves a cluster. Within a
   leaf the shift paths see almost no skew and need no hold buffer.
-- The registers on the ``px_*`` and ``pose_*`` paths are free-running. A
-  leaf buffer whose port registers arrive more than 12 ps after the mean is
-  fed from the net one level up its branch, and again while that brings
-  them nearer the mean; a move that does not is undone. The tree builder
-  put the pose registers along the east edge up to 45 ps late (run record
-  r11, placed estimate).
+- Port registers are the registers of ``clk`` on a path from or to a data
+  port: the ``px_*`` and ``pose_*`` registers, the registers at the ends of
+  the scan chains (their ``scan_out`` paths are timed in ``func`` too) and
+  the first flop of each chain. The tree builder balances their leaves only
+  as well as the rest, and the routes of some branches came out up to 45 ps
+  later than the placed estimate (the vote banks' gated branches, run record
+  r26). Every leaf buffer and clock gate above a port register is therefore
+  tuned three times: at the tree on the placed estimate, after global
+  routing on its routes, before the repair there, and after the ECO on the
+  extracted wires.
+
+  - A late leaf buffer or clock gate is fed from a net up to three levels
+    higher on its own branch, below the same clock gate, through a BUFx4
+    beside that net's driver (a tap), or it joins a tap that another leaf
+    made on that net. A net feeds at most three taps: taps heaped at a driver
+    of the upper tree spread in legalization and load it with their wires. A
+    clock gate may also take the higher net directly, which skips the tree's
+    delay buffers before it.
+  - A chain of BUFx2 beside the leaf buffer or gate makes up the rest, and
+    alone delays one that is early.
+  - Each choice is timed with the nets that it changes estimated from
+    placement, so the wire and the load that it adds are in its arrival. A
+    later stage counts each choice as the change in the placed estimate added
+    to the register's offset on its better parasitics. The choice that puts
+    the port registers nearest the mean wins, with 2 ps charged for each
+    level up the branch and 0.5 ps for each cell.
+  - A node is tuned when its port registers lie more than 12 ps from the mean
+    at SS (placed estimate and global routes) or 15 ps (extracted wires).
+    After the ECO a shift is taken only where the setup at SS and the hold at
+    FF of every register below the node keep 5 ps over it.
+
 - A clock gate's own clock pin is a sink one level above its branch, so the
   gates are clocked about 150 ps before the registers. They are not counted
   in the register spread.

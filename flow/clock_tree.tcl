@@ -36,8 +36,9 @@ source flow/scan_order.tcl
 
 # CLOCK GROUPS
 # The registers of clk on the free-running tree and below the clock gates, and
-# those on the px_* and pose_* paths, whose budgets count from the registers'
-# mean arrival (specification: within 30 ps of it), for the report below.
+# those on port paths, whose budgets count from the registers' mean arrival
+# (specification: within 30 ps of it), for the report below.
+source flow/port_clocks.tcl
 estimate_parasitics -placement
 # A net of clk's free-running tree: reached from the clk port through buffers
 # only, with no clock gate between (apb_pclk's tree is not one).
@@ -57,31 +58,13 @@ proc free_running {net} {
 proc clock_arrival {inst} {
     return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
 }
-set port_pins {}
-foreach path_end [find_timing_paths -from [get_ports {px_* pose_*} -filter "direction == input"] -path_delay max \
-        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set inst [[$path_end pin] instance]
-    if {$inst ne "NULL"} { lappend port_pins [sta::sta_to_db_inst $inst] }
-}
-foreach path_end [find_timing_paths -to [get_ports {px_* pose_*} -filter "direction == output"] -path_delay max \
-        -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
-    foreach pin [[$path_end path] pins] {
-        if {[string match */CLK [get_full_name $pin]]} { lappend port_pins [sta::sta_to_db_inst [$pin instance]]; break }
-    }
-}
-set port_insts [lsort -unique $port_pins]
 proc register_groups {} {
     global block
     set free {}
     set gated {}
     set known [dict create]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
-        set iterm [$inst findITerm CLK]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }]
-        if {$clocks ne "clk"} continue
+    foreach inst [pc_registers] {
+        set net [[$inst findITerm CLK] getNet]
         if {![dict exists $known [$net getName]]} { dict set known [$net getName] [free_running $net] }
         if {[dict get $known [$net getName]]} { lappend free $inst } else { lappend gated $inst }
     }
@@ -93,10 +76,10 @@ proc mean_of {insts} {
     return [expr {$sum / [llength $insts]}]
 }
 proc report_groups {label} {
-    global port_insts
     lassign [register_groups] free gated
     set mean [mean_of [concat $free $gated]]
     set worst 0.0
+    set port_insts [dict keys [pc_port_registers [concat $free $gated]]]
     foreach inst $port_insts {
         set offset [expr {[clock_arrival $inst] - $mean}]
         if {abs($offset) > abs($worst)} { set worst $offset }
@@ -106,57 +89,6 @@ proc report_groups {label} {
 }
 report_groups "before the macro taps"
 
-# PORT REGISTER LEAVES
-# Every register on the px_* and pose_* paths is free-running, and the leaves
-# of the pose registers along the east edge came out 34 ps after the mean of
-# all registers (placed estimate). A leaf buffer whose port registers are more
-# than port_leaf_tolerance late is fed from the net one level up its branch,
-# and again while that brings them nearer the mean; a move that does not is
-# undone. Taking a delay buffer out of the whole free-running branch instead
-# left the west port registers 27 ps early.
-proc leaf_offset {pins mean} {
-    set worst 0.0
-    foreach inst $pins {
-        set offset [expr {[clock_arrival $inst] - $mean}]
-        if {abs($offset) > abs($worst)} { set worst $offset }
-    }
-    return $worst
-}
-lassign [register_groups] free_registers gated_registers
-set all_registers [concat $free_registers $gated_registers]
-set leaves [dict create]
-foreach inst $port_insts {
-    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-    if {$driver ne "NULL"} { dict lappend leaves [[$driver getInst] getName] $inst }
-}
-set mean [mean_of $all_registers]
-dict for {leaf pins} $leaves {
-    set leaf_inst [$block findInst $leaf]
-    set input [$leaf_inst findITerm A]
-    set offset [leaf_offset $pins $mean]
-    while {$offset > $port_leaf_tolerance} {
-        set feed [$input getNet]
-        set feed_driver [$feed getFirstOutput]
-        if {$feed_driver eq "NULL"} break
-        set parent [[[$feed_driver getInst] findITerm A] getNet]
-        if {$parent eq "NULL" || ![free_running $parent]} break
-        $input disconnect
-        $input connect $parent
-        estimate_parasitics -placement
-        set moved [leaf_offset $pins $mean]
-        if {abs($moved) >= abs($offset)} {
-            $input disconnect
-            $input connect $feed
-            estimate_parasitics -placement
-            puts [format "port leaf %s: %+.1f ps, kept on %s (from %s it would be %+.1f ps)" \
-                $leaf $offset [$feed getName] [$parent getName] $moved]
-            break
-        }
-        puts [format "port leaf %s: %+.1f ps on %s, now %+.1f ps on %s" $leaf $offset [$feed getName] $moved [$parent getName]]
-        set offset $moved
-    }
-}
-report_groups "with the port leaves fed again"
 # MACRO CLOCK TAPS
 # Each macro gets a buffer of its own beside its clock pins, fed from the tree net
 # whose arrival brings the pins closest to a lead of macro_clock_lead before the
@@ -361,6 +293,19 @@ foreach entry $macro_buffers {
         [$macro getName] $stages [$feed getName] $best_error]
 }
 
+report_groups "after the macro taps"
+
+# PORT REGISTER LEAVES
+# Tuned on the placed estimate (flow/port_clocks.tcl), once more after
+# legalization has moved the new cells.
+estimate_parasitics -placement
+set port_clock_tag cts1
+tune_port_clocks $port_clock_tolerance
+detailed_placement
+estimate_parasitics -placement
+set port_clock_tag cts2
+tune_port_clocks $port_clock_tolerance
+
 # LEGALIZATION
 detailed_placement
 check_placement -verbose
@@ -376,6 +321,6 @@ foreach macro $macro_insts {
     }
 }
 
-report_groups "after the macro taps"
+report_groups "after the port leaves"
 
 write_db $flow_dir/4_1_clock_tree.odb

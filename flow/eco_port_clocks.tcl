@@ -3,24 +3,22 @@ source flow/corners.tcl
 
 # PORT REGISTER CLOCKS AFTER THE ECO
 # Sign-off holds every register on a port path of clk within 50 ps of the
-# registers' mean clock arrival at SS. The tree stage feeds the px_* and
-# pose_* leaves from higher up, but scan chains can end or start on a gated
-# register whose leaf is later (r23: three vote bank registers, 51.8 ps). Each
-# such register's clock pin moves to an earlier leaf of its own branch.
+# registers' mean clock arrival, and the specification within 30 ps, on the
+# routed block. A leaf whose port registers lie further than
+# port_clock_routed_tolerance from the mean at SS on the extracted wires is
+# tuned as at the tree and after global routing (flow/port_clocks.tcl), each
+# choice counted from the extracted offset, if the setup at SS and the hold at
+# FF of the leaf's registers keep a margin over the shift.
 read_db $::env(PORT_CLOCKS_IN)
 read_corners {ss ff} $::env(PORT_CLOCKS_SPEF)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
-set tolerance 47.0              ;# ps
-set stream_tolerance 27.0       ;# ps, px_* and pose_* registers
-set margin 3.0                  ;# ps
+set margin 5.0                  ;# ps
+source flow/port_clocks.tcl
 
 # The latest arrival is SS's and the earliest FF's, with both corners loaded.
 proc arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
-}
-proc early_arrival {pin} {
-    return [get_property [get_pins $pin] arrival_min_rise]
 }
 proc worst {paths} {
     set slack 1e9
@@ -28,128 +26,52 @@ proc worst {paths} {
     return $slack
 }
 
-# CLK REGISTERS AND THEIR MEAN
-set registers {}
-set sum 0.0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    if {[lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }] ne "clk"} continue
-    lappend registers $inst
-    set sum [expr {$sum + [arrival [$inst getName]/CLK]}]
-}
-set mean [expr {$sum / [llength $registers]}]
-
-# PORT REGISTERS
-set port_registers [dict create]
-set inputs [get_ports * -filter "direction == input"]
-foreach path_end [find_timing_paths -from $inputs -path_delay max -corner ss \
-        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set inst [[$path_end pin] instance]
-    if {$inst ne "NULL"} { dict set port_registers [sta::sta_to_db_inst $inst] 1 }
-}
-foreach path_end [find_timing_paths -to [get_ports * -filter "direction == output"] -path_delay max -corner ss \
-        -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
-    foreach pin [[$path_end path] pins] {
-        if {[string match */CLK [get_full_name $pin]]} {
-            dict set port_registers [sta::sta_to_db_inst [$pin instance]] 1
-            break
+# The slacks of every register below each leaf buffer and clock gate above a
+# port register, on the
+# extracted wires: setup into and out of them at SS, hold at FF.
+set routed [pc_offsets]
+set registers [pc_registers]
+set mean [pc_mean $registers]
+set node_slacks [dict create]
+dict for {name offset} $routed {
+    set inst [$block findInst $name]
+    set nodes [list [[[$inst findITerm CLK] getNet] getFirstOutput]]
+    set nodes [list [[lindex $nodes 0] getInst]]
+    set gate [pc_gate_of $inst]
+    if {$gate ne ""} { lappend nodes $gate }
+    foreach node $nodes {
+        if {[dict exists $node_slacks [$node getName]]} continue
+        set clock_pins {}
+        set data_pins {}
+        foreach register [pc_registers_below $node] {
+            lappend clock_pins [get_pins [$register getName]/CLK]
+            foreach pin [get_pins [$register getName]/*] {
+                if {[get_property $pin direction] eq "input" && [get_name $pin] ne "CLK"} { lappend data_pins $pin }
+            }
         }
+        dict set node_slacks [$node getName] [list \
+            [worst [find_timing_paths -to $data_pins -path_delay max -corner ss]] \
+            [worst [find_timing_paths -from $clock_pins -path_delay max -corner ss]] \
+            [worst [find_timing_paths -to $data_pins -path_delay min -corner ff]] \
+            [worst [find_timing_paths -from $clock_pins -path_delay min -corner ff]]]
     }
 }
-
-# The specification holds the px_* and pose_* registers within 30 ps of the
-# mean, which make metrics measures on the routed block.
-set stream_registers [dict create]
-foreach path_end [find_timing_paths -from [get_ports {px_* pose_*} -filter "direction == input"] -path_delay max -corner ss \
-        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set inst [[$path_end pin] instance]
-    if {$inst ne "NULL"} { dict set stream_registers [sta::sta_to_db_inst $inst] 1 }
-}
-foreach path_end [find_timing_paths -to [get_ports {px_* pose_*} -filter "direction == output"] -path_delay max -corner ss \
-        -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
-    foreach pin [[$path_end path] pins] {
-        if {[string match */CLK [get_full_name $pin]]} {
-            dict set stream_registers [sta::sta_to_db_inst [$pin instance]] 1
-            break
-        }
+# A leaf or gate made earlier by a shift takes it from the setup into its
+# registers and from the hold of the paths they launch; a later one from the
+# setup of the paths they launch and the hold into them.
+proc slack_guard {node shift} {
+    global node_slacks margin
+    if {![dict exists $node_slacks [$node getName]]} { return 0 }
+    lassign [dict get $node_slacks [$node getName]] setup_in setup_out hold_in hold_out
+    if {$shift < 0} {
+        return [expr {$setup_in >= -$shift + $margin && $hold_out >= -$shift + $margin}]
     }
+    return [expr {$setup_out >= $shift + $margin && $hold_in >= $shift + $margin}]
 }
-set late {}
-foreach inst [dict keys $port_registers] {
-    if {$inst ni $registers} continue
-    set offset [expr {[arrival [$inst getName]/CLK] - $mean}]
-    set limit [expr {[dict exists $stream_registers $inst] ? $stream_tolerance : $tolerance}]
-    if {$offset > $limit} { lappend late $inst $offset $limit }
-}
-puts [format "eco port clocks: %d clk registers, mean %.1f ps, %d port registers, %d over %.0f ps (%.0f ps for px_* and pose_*)" \
-    [llength $registers] $mean [dict size $port_registers] [expr {[llength $late] / 3}] $tolerance $stream_tolerance]
-
-set touched {}
-
-# MOVES TO AN EARLIER LEAF
-# A register may only move to a leaf below the same clock gate or port, which
-# is the first driver up its branch that is not a buffer. Of the leaves within
-# 40 um whose registers arrive 3 ps inside the tolerance, the one with the
-# least gain is taken that leaves the register's setup at SS and, with the
-# gain at FF, its fanout's hold at FF a margin.
-proc branch_root {net} {
-    while 1 {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { return [$net getName] }
-        set inst [$driver getInst]
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return [$inst getName] }
-        set net [[$inst findITerm A] getNet]
-        if {$net eq "NULL"} { return [$inst getName] }
-    }
-}
-set leaves [dict create]
-foreach inst $registers {
-    set net [[$inst findITerm CLK] getNet]
-    if {[dict exists $leaves [$net getName]]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    dict set leaves [$net getName] [list [branch_root $net] [arrival [$inst getName]/CLK] [$driver getInst] \
-        [early_arrival [$inst getName]/CLK]]
-}
-proc distance {a b} {
-    set box_a [$a getBBox]
-    set box_b [$b getBBox]
-    return [expr {abs([$box_a xMin] + [$box_a xMax] - [$box_b xMin] - [$box_b xMax]) / 2 +
-                  abs([$box_a yMin] + [$box_a yMax] - [$box_b yMin] - [$box_b yMax]) / 2}]
-}
-foreach {inst offset register_tolerance} $late {
-    set name [$inst getName]
-    set clock_pin [$inst findITerm CLK]
-    set root [branch_root [$clock_pin getNet]]
-    set own [arrival $name/CLK]
-    set own_early [early_arrival $name/CLK]
-    set data_slack [worst [find_timing_paths -to [get_pins $name/*] -path_delay max -corner ss]]
-    set fanout_hold [worst [find_timing_paths -from [get_pins $name/CLK] -path_delay min -corner ff]]
-    set best ""
-    dict for {leaf info} $leaves {
-        lassign $info leaf_root leaf_arrival leaf_driver leaf_early
-        if {$leaf_root ne $root || $leaf eq [[$clock_pin getNet] getName]} continue
-        set gain [expr {$own - $leaf_arrival}]
-        set early_gain [expr {$own_early - $leaf_early}]
-        set far [distance $leaf_driver $inst]
-        if {$leaf_arrival - $mean > $register_tolerance - 3.0 || $far > 40000 ||
-            $gain > $data_slack - $margin || $early_gain > $fanout_hold - $margin} continue
-        if {$best eq "" || $gain < [lindex $best 2]} { set best [list $leaf $far $gain] }
-    }
-    if {$best eq ""} {
-        puts [format "eco port clocks: %s %+.1f ps, kept (setup %.1f ps, fanout hold %.1f ps)" $name $offset $data_slack $fanout_hold]
-        continue
-    }
-    lassign $best leaf far gain
-    set target [$block findNet $leaf]
-    lappend touched [$clock_pin getNet] $target
-    $clock_pin disconnect
-    $clock_pin connect $target
-    puts [format "eco port clocks: %s %+.1f ps, clock from %s (%.1f um away), about %+.1f ps" \
-        $name $offset $leaf [expr {$far / 1000.0}] [expr {$offset - $gain}]]
-}
+set worst_offset 0.0
+dict for {name offset} $routed { if {abs($offset) > abs($worst_offset)} { set worst_offset $offset } }
+puts [format "eco port clocks: %d clk registers, mean %.1f ps, %d port registers, worst %+.1f ps (extracted, SS)" \
+    [llength $registers] $mean [dict size $routed] $worst_offset]
 
 # MACRO CLOCK LEAD
 # The macros' clock pins must lead the registers' mean by 25 to 75 ps at SS
@@ -157,6 +79,7 @@ foreach {inst offset register_tolerance} $late {
 # tap buffer skips one stage of the delay chain before it, if the lead then
 # stays within 70 ps and the setup of the paths into the macro keeps the
 # margin, and a delay cell left without loads is removed.
+set touched {}
 set seen_buffers {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -200,6 +123,36 @@ foreach inst [$block getInsts] {
             lappend touched $skipped
         }
     }
+}
+
+# PORT REGISTER LEAVES
+estimate_parasitics -placement
+pc_set_bias $routed
+set port_clock_tag eco
+set port_clock_guard slack_guard
+# On the routed block a tap goes no higher than the leaf's parent net: a tap
+# on the upper tree takes the wires off a long clock net, and in a trial on
+# r23's ECO the router then left 336 markers in three iterations.
+set port_clock_levels 1
+lappend touched {*}[tune_port_clocks $port_clock_routed_tolerance]
+set port_clock_guard ""
+
+# New cells are placed legally beside the routed ones, which stay where they are.
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {[string match clkport_eco_* [$inst getName]]} { lappend new_cells $inst }
+}
+if {[llength $new_cells]} {
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+            $inst setPlacementStatus LOCKED
+            lappend fixed $inst
+        }
+    }
+    detailed_placement
+    foreach inst $fixed { $inst setPlacementStatus PLACED }
+    check_placement -verbose
 }
 
 # A leaf buffer left without loads goes, with its net, because the router

@@ -88,7 +88,8 @@ check-floorplan: $(CHECK_DB) $(FLOW_DIR)/2_1_floorplan.odb
 	CHECK_DB=$(CHECK_DB) openroad -no_init -no_splash -exit -threads 2 scripts/check_floorplan.tcl
 
 # CLOCK TREE
-STAMP_INPUTS_4_1_clock_tree = flow/clock_tree.tcl flow/scan_order.tcl flow/netlist_trace.tcl flow/settings.tcl constraints/func.sdc
+STAMP_INPUTS_4_1_clock_tree = flow/clock_tree.tcl flow/port_clocks.tcl flow/scan_order.tcl flow/netlist_trace.tcl flow/settings.tcl \
+  constraints/func.sdc
 STAMP_INPUTS_4_2_cts_repair = flow/cts_repair.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc
 
 $(FLOW_DIR)/4_1_clock_tree.odb: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/stamps/4_1_clock_tree.md5
@@ -100,13 +101,16 @@ $(FLOW_DIR)/4_2_cts_repair.odb: $(FLOW_DIR)/4_1_clock_tree.odb $(FLOW_DIR)/stamp
 cts: $(FLOW_DIR)/4_2_cts_repair.odb
 
 # ROUTING
-STAMP_INPUTS_5_1_global_route = flow/global_route.tcl flow/corners.tcl flow/settings.tcl constraints/func.sdc
+STAMP_INPUTS_5_1_global_route = flow/global_route_clocks.tcl flow/global_route.tcl flow/port_clocks.tcl flow/corners.tcl \
+  flow/settings.tcl \
+  constraints/func.sdc
 STAMP_INPUTS_5_2_detail_route = flow/detail_route.tcl flow/settings.tcl
 STAMP_INPUTS_5_3_eco = flow/extract.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_place.tcl flow/eco_common.tcl \
   flow/eco_window.tcl flow/eco_windows.sh flow/eco_splice.tcl flow/eco_route.tcl flow/eco_report.tcl \
   flow/corners.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
 
 $(FLOW_DIR)/5_1_global_route.odb: $(FLOW_DIR)/4_2_cts_repair.odb $(FLOW_DIR)/stamps/5_1_global_route.md5
+	set -o pipefail; $(OPENROAD_RUN) flow/global_route_clocks.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_1_port_clocks.log
 	set -o pipefail; $(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_1_global_route.log
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/stamps/5_2_detail_route.md5
@@ -136,11 +140,11 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/stamps/5_3_eco.md
 	set -o pipefail; EXTRACT_DB=$(FLOW_DIR)/5_3_eco.odb $(OPENROAD_RUN) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_extract.log
 	set -o pipefail; $(OPENROAD_RUN) flow/eco_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco_report.log
 
-# Fixes on the routed ECO: port registers of clk more than 47 ps (px_* and
-# pose_* registers 27 ps) after the registers' mean move to an earlier leaf of
-# their own branch, a macro clock pin leading by less than 30 ps skips a
-# delay stage (extracted wires), and every net left open is routed.
-STAMP_INPUTS_5_4_open_nets = flow/eco_port_clocks.tcl flow/eco_open_nets.tcl flow/corners.tcl flow/settings.tcl \
+# Fixes on the routed ECO (extracted wires): a macro clock pin leading by less
+# than 30 ps skips a delay stage, the leaves and clock gates of port registers
+# of clk more than 15 ps from the registers' mean are tuned where the slacks
+# allow (flow/port_clocks.tcl), and every net left open is routed.
+STAMP_INPUTS_5_4_open_nets = flow/eco_port_clocks.tcl flow/port_clocks.tcl flow/eco_open_nets.tcl flow/corners.tcl flow/settings.tcl \
   constraints/func.sdc
 $(FLOW_DIR)/5_4_open_nets.odb: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/stamps/5_4_open_nets.md5
 	set -o pipefail; PORT_CLOCKS_IN=$< PORT_CLOCKS_SPEF=$(FLOW_DIR)/5_3_eco.spef PORT_CLOCKS_OUT=$(FLOW_DIR)/5_4_port_clocks.odb \

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 
-read_db $flow_dir/4_2_cts_repair.odb
+read_db $flow_dir/5_1_port_clocks.odb
 read_corners
 
 # LAYERS
@@ -47,3 +47,6 @@ report_tns
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+source flow/port_clocks.tcl
+set port_clock_tag "after repair"
+pc_report 1

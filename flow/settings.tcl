@@ -110,9 +110,11 @@ set macro_tap_wire_delay 0.3    ;# ps/um
 set macro_delay_cell BUFx2_ASAP7_75t_L
 set macro_stage_delay 20.0      ;# ps
 set macro_tap_rounds 6
-# Leaves of registers on the px_* and pose_* paths later than this after the
-# registers' mean (placed estimate, SS) are fed from higher up their branch.
-set port_leaf_tolerance 12.0    ;# ps
+# Leaves whose port registers lie further than this from the registers' mean
+# at SS are tuned (flow/port_clocks.tcl): at the tree on the placed estimate,
+# after global routing on its routes, after the ECO on the extracted wires.
+set port_clock_tolerance 12.0   ;# ps
+set port_clock_routed_tolerance 15.0    ;# ps, after the ECO
 
 # ROUTING
 # Design repair keeps slew and capacitance this share under their limits ahead of

@@ -128,13 +128,21 @@ cell, windows over a quarter of the die, a failed window, any other change
 to a held wire or a new marker send the stage to the whole-block route of
 release 1.0 instead (`reports/eco_route_status.txt` names the reason). A fix stage
 then runs on the routed ECO (`flow/eco_port_clocks.tcl`,
-`flow/eco_open_nets.tcl`): every register of `clk` on a port path that
-arrives more than 47 ps (on a `px_*` or `pose_*` path 27 ps) after the
-registers' mean at SS moves its clock pin to an earlier leaf below the same
-clock gate, a macro clock pin that leads the mean by less than 30 ps has
-its tap buffer skip one delay stage, the nets of every resized cell
-lose their wires, and every signal net without a wire is routed again; the
+`flow/eco_open_nets.tcl`): a macro clock pin that leads the mean by less
+than 30 ps has its tap buffer skip one delay stage, the leaves and clock
+gates of port registers more than 15 ps from the registers' mean at SS are
+tuned where the slacks allow (below), the nets of every resized cell lose
+their wires, and every signal net without a wire is routed again; the
 stage fails if one stays open.
+
+The leaves and clock gates above the port registers of `clk` (the `px_*`
+and `pose_*` registers and the registers at the scan chains' ends and
+starts) are tuned by `flow/port_clocks.tcl` three times: at the tree on the
+placed estimate, after global routing on its routes (before the repair
+there), and after the ECO on the extracted wires. A late one is fed from
+higher up its own branch through a tap buffer, an early one through delay
+cells, and each choice is timed with the wires and loads that it adds
+(specification, Clock trees).
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys,
@@ -148,7 +156,9 @@ CI, each for the commit at which it runs: `runs/r16_scripts` (271a8b0),
 (d4c4672), `runs/r22_scripts/held_fixed.patch` (202c445) and
 `runs/r23_scripts/ir_estimate.tcl`, the static drop of a placed database
 used to compare grids (any commit from b5ad02e on, run by hand with the
-settings that its first lines name). make applies none of them.
+settings that its first lines name), and `runs/r25_scripts/eco_port_clocks.tcl`,
+the fix stage's first session as commit 84d9d31 ran it, which moved late
+port registers to other leaves. make applies none of them.
 
 ## Open items
 
