@@ -130,14 +130,14 @@ requirements is shared between the chip and the block.
 part                                         share      figure
 ===========================================  =========  ==============================
 chip grid and bumps to the block's M9 pins   2.0%       chip's own
-block, from its M9 pins to the cells         1.0%       0.93% VDD, 0.95% VSS (r25)
+block, from its M9 pins to the cells         1.0%       0.93% VDD, 0.95% VSS (r26)
 total per rail, at 0.7 V                     3.0%
 ===========================================  =========  ==============================
 
 =======================================  ==============================================
 item                                     value
 =======================================  ==============================================
-power on the workload, TT                73.9 mW (62.0 mW in the macros, estimate)
+power on the workload, TT                74.0 mW (62.0 mW in the macros, estimate)
 current per rail at 0.7 V                about 105 mA
 feed assumed                             every M9 pin shape of the rail, as a source
 worst point                              register files of vote banks 0 and 2
@@ -159,36 +159,36 @@ files stay in ``build/views/work`` and the logs in ``build/views/logs``.
 ================  ==================  ==============================  ======================  ===========
 view              corner or mode      file                            built by                checksum
 ================  ==================  ==============================  ======================  ===========
-layout            all                 ``bandicoot_aln.gds``           ``make final``, copied  affd1076331
+layout            all                 ``bandicoot_aln.gds``           ``make final``, copied  878296ec828
 abstract          all                 ``bandicoot_aln.lef``           ``abstract.tcl``        9ebe7e7ffdb
-timing, late      SS (0.63 V, 100 C)  ``bandicoot_aln_ss.lib``        ``timing_model.tcl``    ce64b0c198d
-timing, early     SS                  ``bandicoot_aln_ss_early.lib``  ``timing_model.tcl``    1021b5f0fb9
-timing, late      FF (0.77 V, 0 C)    ``bandicoot_aln_ff.lib``        ``timing_model.tcl``    44362c9e4f8
-timing, early     FF                  ``bandicoot_aln_ff_early.lib``  ``timing_model.tcl``    2d6df8c156d
-netlist           all                 ``bandicoot_aln.v``             ``netlist.tcl``         be96cf4bceb
-physical netlist  all                 ``bandicoot_aln_physical.v``    ``netlist.tcl``         2bc154f7a1a
-parasitics        one RC corner       ``bandicoot_aln.spef``          ``parasitics.tcl``      428dcbfdf96
-constraints       func                ``func.sdc``                    ``constraints.tcl``     5ee5519311f
-constraints       shift               ``shift.sdc``                   ``constraints.tcl``     3f38a41c34f
+timing, late      SS (0.63 V, 100 C)  ``bandicoot_aln_ss.lib``        ``timing_model.tcl``    2dc1f9f75aa
+timing, early     SS                  ``bandicoot_aln_ss_early.lib``  ``timing_model.tcl``    82d4c594149
+timing, late      FF (0.77 V, 0 C)    ``bandicoot_aln_ff.lib``        ``timing_model.tcl``    26b4def7b5d
+timing, early     FF                  ``bandicoot_aln_ff_early.lib``  ``timing_model.tcl``    c966d94b22a
+netlist           all                 ``bandicoot_aln.v``             ``netlist.tcl``         576c6af610d
+physical netlist  all                 ``bandicoot_aln_physical.v``    ``netlist.tcl``         654e8a24a4c
+parasitics        one RC corner       ``bandicoot_aln.spef``          ``parasitics.tcl``      5aa9b889881
+constraints       func                ``func.sdc``                    ``constraints.tcl``     6ee4d017072
+constraints       shift               ``shift.sdc``                   ``constraints.tcl``     681b7b4f34f
 ================  ==================  ==============================  ======================  ===========
 
 The checksum column holds the first 11 digits of the SHA-256 of each file
-as ``make views`` built it on the database of run record r25 (the flow of
-commit 13ecdd6); a file with another sum is not the delivered one. The full sums:
+as ``make views`` built it on the database of run record r26 (the flow of
+commit eb23e4b); a file with another sum is not the delivered one. The full sums:
 
 ::
 
-    affd1076331d92c1a4302494f997e374cefea0df078593be82bb34c1d40790ce  bandicoot_aln.gds
+    878296ec82843047c4d729275a37ab46127a5443b62fedce31a8d4130b9038c6  bandicoot_aln.gds
     9ebe7e7ffdbad1babcc3e17fc82580fbfc64f2df842ffc6eb5fa3eacead2d37d  bandicoot_aln.lef
-    ce64b0c198d2476e57e8b638c7325c064dac25de0a8605b19876766c81ebbd68  bandicoot_aln_ss.lib
-    1021b5f0fb99ddd35d2856387056e3765d3d6192d6520352fa5384d87b59ebf4  bandicoot_aln_ss_early.lib
-    44362c9e4f8a935ceaa77eb7a0e392bfcc17fb7aa1d7c2a968abc847896ed215  bandicoot_aln_ff.lib
-    2d6df8c156d7f67e308f2f9d3df7a75419f5264f7a57a7cae3cd6a73fe62f06d  bandicoot_aln_ff_early.lib
-    be96cf4bcebece94616372f72fb2e88d43b77ddbfec36d3b0fdd939b389284d1  bandicoot_aln.v
-    2bc154f7a1a9b0232d2f963d07c01cd9a1638baa47607033e5c2d44d81117d29  bandicoot_aln_physical.v
-    428dcbfdf96aa5e05f7842f61067352c4e8bf2f8f157f2433c98f90f61e01d8f  bandicoot_aln.spef
-    5ee5519311f6ccc3a81c4ac2416de3374cb53d773f69ccece8e0fd853fec5bdd  func.sdc
-    3f38a41c34f429175e27d4d2b81f3a4c8c3b62e4c680ccdabb1f74b7b7ebf543  shift.sdc
+    2dc1f9f75aabf2e0575fcdae5df296d431993307cdcd2ef48739601d587a575d  bandicoot_aln_ss.lib
+    82d4c5941495fdacd13245cd8bcc32ff091f83b08631a968979ccbf3cc4800e6  bandicoot_aln_ss_early.lib
+    26b4def7b5dfd9e003178055fb831820401001ae406efef9e3636c9192c5c0ca  bandicoot_aln_ff.lib
+    c966d94b22a512b2075464c9d09ed97281d61f4c8e579b593e1205c48d38f9b1  bandicoot_aln_ff_early.lib
+    576c6af610d6df24343c5acfeeda7ab9020ce644bee56f271b5039938c1314ef  bandicoot_aln.v
+    654e8a24a4c3b76cee2d2e0c3f43608b9a19f0651619bfcaa3bbfca465943061  bandicoot_aln_physical.v
+    5aa9b8898819e550a10e53cd0a876f658624cc94a36b1509dbcb752b5fafbac5  bandicoot_aln.spef
+    6ee4d01707228cd103a03b7d36487298b0ea3859a96eac6277f0219eb4031edc  func.sdc
+    681b7b4f34f3edec6bc14f2db661a60be7a4f9c4c7cfdfcf2831264e2b36eb7e  shift.sdc
 
 
 Layout and abstract. The GDS has the block as its one top cell over the die.
@@ -272,21 +272,21 @@ and the run fails beyond it, or where one run finds a path and the other
 none. The two reset inputs, timed as synchronous at the top level, must come
 out no better than in the flat run.
 
-On the database of run record r25 (``make views``):
+On the database of run record r26 (``make views``):
 
 ======  ===========  ==================  ==================  ==========================
 corner  slacks       largest difference  largest difference  ``rst_n``, ``apb_presetn``
         compared     in setup            in hold
 ======  ===========  ==================  ==================  ==========================
-SS      660          +1.20 ps            +1.18 ps            top level at most flat
-FF      660          +0.64 ps            -0.64 ps            top level at most flat
+SS      660          +1.16 ps            +1.18 ps            top level at most flat
+FF      660          +0.75 ps            -0.72 ps            top level at most flat
 ======  ===========  ==================  ==================  ==========================
 
 A positive difference is a top-level slack above the flat one. The budgets
 of section Port budgets count from the mean clock arrival at the block's
-registers. After a sharp edge at the pin it lies at 332.1 ps (late) and
-291.8 ps (early) for ``clk`` and at 66.0 ps and 56.1 ps for ``apb_pclk`` at
-SS, and at 204.2 ps, 179.8 ps, 41.4 ps and 35.6 ps at FF (run record r25). A chip run that
+registers. After a sharp edge at the pin it lies at 337.6 ps (late) and
+293.3 ps (early) for ``clk`` and at 67.1 ps and 57.0 ps for ``apb_pclk`` at
+SS, and at 207.3 ps, 181.1 ps, 42.4 ps and 36.3 ps at FF (run record r26). A chip run that
 applies the budgets at the block's pins counts them from these arrivals.
 
 Constraints. The SDC of each mode is the committed one as read with the tree
@@ -325,16 +325,19 @@ the pose output. We change ``THRESHOLD`` and ``GATE`` only while
 Open items
 ----------
 
-- The block is not signed off. On the database of run record r25,
-  ``make signoff`` gave SIGNOFF PASS with sign-off's port skew at 47.2 ps
-  (at most 50), but ``make metrics`` found the ``pose_*`` registers up to
-  39.9 ps after the registers' mean at SS, where the specification allows
-  30 ps; the miss is listed in ``signoff/pending``. The port budgets count
-  from the mean, so a late pose register takes that much from the 520 ps
-  inside the block on its path. The views above come from that database.
-- The ``clk`` insertion delay at the registers is 306.0 to 432.4 ps at SS and
-  171.9 to 259.7 ps at FF, and the macro clock pins lead the registers'
-  mean by 30.5 to 72.8 ps at SS (``make metrics``, run record r25). The
+- The block is signed off: one ``make signoff`` from an empty build folder
+  (run record r26) gave SIGNOFF PASS, and ``signoff run --release`` on the
+  same database too. The views above come from that database. The port
+  registers of ``clk`` lie at most 14.8 ps from the registers' mean at SS
+  and 11.6 ps at FF (``make metrics``, ``px_*`` and ``pose_*``), and all 246
+  port registers of ``clk`` within 16.9 ps (sign-off's clocks check), so
+  the budgets of section Port budgets hold with the 30 ps they allow.
+- Setup inside the block at SS is met by 0.25 ps and hold at FF by 4.0 ps
+  (run record r26). A chip that loads the block's paths further, or times
+  it with other derates, has no margin inside it to take from.
+- The ``clk`` insertion delay at the registers is 305.9 to 406.7 ps at SS and
+  171.8 to 236.1 ps at FF, and the macro clock pins lead the registers'
+  mean by 30.2 to 73.9 ps at SS (``make metrics``, run record r26). The
   SRAM macros have typical views only, so the power and IR-drop figures are
   estimates.
 - The block's static IR drop leaves 0.05% of its 1.0% share (0.95% on

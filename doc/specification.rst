@@ -512,8 +512,11 @@ before the tree is built.
     level up the branch and 0.5 ps for each cell.
   - A node is tuned when its port registers lie more than 12 ps from the mean
     at SS (placed estimate and global routes) or 15 ps (extracted wires).
-    After the ECO a shift is taken only where the setup at SS and the hold at
-    FF of every register below the node keep 5 ps over it.
+    After the ECO a tap comes only from a leaf's parent net, since a tap on
+    the upper tree takes the wires off a long clock net, and a shift is
+    taken only where the setup at SS and the hold at FF of every register
+    below the node keep 5 ps over it. The global-route stage tunes in up to
+    three rounds, routing again after each.
 
 - A clock gate's own clock pin is a sink one level above its branch, so the
   gates are clocked about 150 ps before the registers. They are not counted

@@ -24,8 +24,11 @@ the guard rejected it and no sign-off run was made. r23 laid out the run-bit
 repair and the macro straps from an empty folder and failed sign-off on
 open nets and port skew. r24 and r25 ran the fix stage on r23's routed ECO;
 both passed sign-off, and each missed a clock target of ``make metrics``
-(r25: the pose registers, listed in ``signoff/pending``). ``signoff.csv``
-holds the figures of the last whole sign-off run (r25).
+(r25: the pose registers, listed in ``signoff/pending``). r26 built the
+block with the port register clocks tuned at the tree, after global routing
+and after the ECO, from an empty folder on a clean clone, and passed
+sign-off, the release run and every own check. ``signoff.csv`` holds the
+figures of the last whole sign-off run (r26).
 
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 record  commit   stage reached       WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC  area (um2)
@@ -56,6 +59,7 @@ r22     202c445  ECO route trial     ,         ,         ,           ,         ,
 r23     b5ad02e  SIGNOFF FAIL        +8.2      0         +5.8        0         0    10,477 cells
 r24     cab48cc  SIGNOFF PASS        +8.2      0         +5.4        0         0    10,477 cells
 r25     13ecdd6  SIGNOFF PASS        +8.2      0         +2.5        0         0    10,477 cells
+r26     eb23e4b  release PASS        +0.25     0         +4.0        0         0    10,457 cells
 ======  =======  ==================  ========  ========  ==========  ========  ===  ================
 
 A comma marks a figure that the stage does not give.

@@ -11,29 +11,22 @@ emits a 128-bit pose record per field. It is one flat ASAP7 hard macro, top
 
 ![routed layout](doc/bandicoot_aln_routed.png)
 
-The picture is the routed and filled database of run r25 (drawn by
+The picture is the routed and filled database of run r26 (drawn by
 `flow/image.tcl`, reduced to 64 colours): keypoint lists at the west, hash
 banks and vote banks in pairs along the north and south edges, pixel pins
 west, pose pins east, APB and scan south between the south macros, `clk` and
 `rst_n` north. The placed database is `doc/bandicoot_aln_placed.png`.
 
-**Status: not signed off.** `signoff run` passes, but one of the
-specification's clock targets that `make metrics` checks is missed and
-stands in `signoff/pending`: the `pose_*` registers lie up to 39.9 ps after
-the registers' mean clock arrival at SS, against 30 ps (run record r25).
-The flow of commit b5ad02e (the run-bit repair and the macro straps) built
-the block from an empty build folder on a clean clone (run record r23); its
-sign-off failed on open nets and port skew left by the ECO stage. The fix
-stage of commit 13ecdd6 then ran on r23's routed ECO in a clean clone whose
-build folder was a copy of r23's (the stamps matched, so make started at the
-new stage), and `make signoff SIGNOFF_ARGS=--record FLOW_THREADS=12
-THREADS=8` gave `SIGNOFF PASS bandicoot_aln: 27 passed` (the lock check
-not applicable there) with the own checks `scan-sim`, `check-floorplan`,
-`worst-paths`, `make xsim` and `make views` passing and `make metrics`
-failing on that one figure (run record r25). `signoff run --release` was not
-run on this database. Release 1.0 (run record r14) and the signed-off
-rebuild r21 (the flow of commit 202c445) predate the run-bit repair and the
-1.0% IR-drop share.
+**Status: signed off.** A clean clone of commit eb23e4b built the block from
+an empty build folder with one `make signoff SIGNOFF_ARGS=--record
+FLOW_THREADS=12 THREADS=8`, which gave `SIGNOFF PASS bandicoot_aln: 27
+passed` (the lock check not applicable there) with the own checks
+`scan-sim`, `check-floorplan`, `worst-paths`, `metrics`, `make xsim` and
+`make views` passing on the same database, and `signoff run --release` on
+it gave `SIGNOFF PASS bandicoot_aln: 28 passed` (run record r26).
+`signoff/pending` is empty. The GDS, LEF, Liberty views, netlists and
+figures below come from that run. Setup at SS in `func` is met by 0.25 ps
+(Open items).
 The block is flat, so its flat timing is its own timing.
 
 **RTL freeze.** The RTL of commit 497ca67 is frozen, and with it the outline:
@@ -45,25 +38,25 @@ changes need a reason from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, SS, func | 1.0 ns | setup met in every mode and corner, +8.2 ps at SS func | `signoff run`, r25 |
-| hold | met at SS, TT, FF | met in both modes: +19.0 ps SS, +14.0 ps TT, +2.5 ps FF | `signoff run`, r25 |
-| vote loop | one cycle, no exception | +120.6 ps at SS, register to register, no exception | `make worst-paths`, r25 |
-| throughput | 16,384 cycles per field | 16,384 (`FIGURE cycles_per_field`) | bench `workload`, r25 |
-| function on the netlist | bench, equivalence | pass: equivalence, RTL match and the bench on the final netlist | `signoff run`, r25 |
-| hot-bin run | 2,000 consecutive four-vote cycles | 2,304, model-exact | bench `hotbin`, r25 |
-| outline | about 1.6:1, 52% | 204.66 x 129.60 um core (1.58:1), 52.0% at the floorplan, 57.5% routed | `signoff run`, r25 |
-| cells | about 50,000 planned, corrected by the first synthesis to 72,038 (REFINE_LANES = 2; 78,911 at 4, r01); at most 1.5 times the plan | 71,913 synthesized, 73,212 standard cells routed | `signoff run`, r25 |
-| SLVT share | at most 32% | 6.0% of standard cells | `make metrics`, r25 |
-| scan | full scan, chains under 500 | 26 chains, at most 469 flops, ordered by clock leaf, all shift a pattern | `make scan-sim`, r25 |
-| `clk` insertion delay, SS | at most 500 ps | 306.0 to 432.4 ps, registers within 70.7 ps | `make metrics`, r25 |
-| macro clock lead, SS | 25 to 75 ps | 30.5 to 72.8 ps | `make metrics`, r25 |
-| port registers from the mean arrival | within 30 ps | **missed**: +39.9 ps SS (`pose_out.pose_data[1]`), +29.6 ps FF (`make metrics`); 47.2 ps (sign-off's clocks check, at most 50 ps) | r25 |
-| tree-stage hold buffers | (specification, Clock trees) | 1,697 (r08: 8,518) | r23 |
-| routing | no violation, M2 to M7 | 0 kit DRC violations, no open or short, LVS clean | `signoff run`, r25 |
-| slew | 320 ps at SS | no pin over the limit | `signoff run`, r25 |
-| static IR drop | 1.0% per rail (the block's share of 3%) | 0.93% VDD, 0.95% VSS (6.66 mV) at 73.9 mW (TT) | `signoff run`, r23, r25 |
-| function | bench, coverage, mutants | pass: 99.1% lines, 98.8% branches, 96.7% mutants killed | `signoff run`, r25 |
-| no unknown control output after reset | none | none in the four-state run | `make xsim`, r25 |
+| main clock, SS, func | 1.0 ns | setup met in every mode and corner, +0.25 ps at SS func | `signoff run`, r26 |
+| hold | met at SS, TT, FF | met in both modes: +10.7 ps SS, +8.3 ps TT, +4.0 ps FF | `signoff run`, r26 |
+| vote loop | one cycle, no exception | +125.6 ps at SS, register to register, no exception | `make worst-paths`, r26 |
+| throughput | 16,384 cycles per field | 16,384 (`FIGURE cycles_per_field`) | bench `workload`, r26 |
+| function on the netlist | bench, equivalence | pass: equivalence, RTL match and the bench on the final netlist | `signoff run`, r26 |
+| hot-bin run | 2,000 consecutive four-vote cycles | 2,304, model-exact | bench `hotbin`, r26 |
+| outline | about 1.6:1, 52% | 204.66 x 129.60 um core (1.58:1), 52.0% at the floorplan, 57.4% routed | `signoff run`, r26 |
+| cells | about 50,000 planned, corrected by the first synthesis to 72,038 (REFINE_LANES = 2; 78,911 at 4, r01); at most 1.5 times the plan | 71,913 synthesized, 72,946 standard cells routed | `signoff run`, r26 |
+| SLVT share | at most 32% | 6.0% of standard cells | `make metrics`, r26 |
+| scan | full scan, chains under 500 | 26 chains, at most 469 flops, ordered by clock leaf, all shift a pattern | `make scan-sim`, r26 |
+| `clk` insertion delay, SS | at most 500 ps | 305.9 to 406.7 ps, registers within 44.0 ps | `make metrics`, r26 |
+| macro clock lead, SS | 25 to 75 ps | 30.2 to 73.9 ps | `make metrics`, r26 |
+| port registers from the mean arrival | within 30 ps | +14.8 ps SS, +11.6 ps FF (`pixel_in.pin_data_q[52]`, `make metrics`); 16.9 ps over all 246 port registers of `clk` (sign-off's clocks check, at most 50 ps) | r26 |
+| tree-stage hold buffers | (specification, Clock trees) | 1,397 (r08: 8,518) | r26 |
+| routing | no violation, M2 to M7 | 0 kit DRC violations, no open or short, LVS clean | `signoff run`, r26 |
+| slew | 320 ps at SS | no pin over the limit | `signoff run`, r26 |
+| static IR drop | 1.0% per rail (the block's share of 3%) | 0.93% VDD, 0.95% VSS (6.66 mV) at 74.0 mW (TT) | `signoff run`, r26 |
+| function | bench, coverage, mutants | pass: 99.1% lines, 98.8% branches, 96.7% mutants killed | `signoff run`, r26 |
+| no unknown control output after reset | none | none in the four-state run | `make xsim`, r26 |
 
 Figures name the run record in `runs/` that made them. Commit and date are in
 that record.
@@ -162,39 +155,41 @@ port registers to other leaves. make applies none of them.
 
 ## Open items
 
-`signoff/pending` holds one row, the port register clocks below. Open:
+`signoff/pending` is empty. Open:
 
 - The static IR drop is 0.95% on `VSS` and 0.93% on `VDD` against the
-  block's 1.0% (run records r23, r24), at the register files of vote banks
+  block's 1.0% (run records r23, r26), at the register files of vote banks
   0 and 2, so little is left for a change of macro power. The macro power
   rests on typical-only views and the stated macro power, so these figures
   are estimates. The grid estimate of `runs/r23_scripts/ir_estimate.tcl`
   gave 4.1 mV where sign-off gave 6.7 mV; it ranks grids but does not
   predict sign-off.
-- Setup at SS is +8.2 ps (`keypoint_extract.read_q` to `keypoint_list`), and
-  hold at FF +2.5 ps, against +34.2 and +5.1 ps in r21. Whether the RTL
+- Setup at SS in `func` is met by 0.25 ps (`keypoint_extract.read_q[1]` to
+  `keypoint_list.drain_types[13]`), and hold at FF by 4.0 ps (run record
+  r26), against +8.2 and +2.5 ps in r25 and +34.2 and +5.1 ps in r21. The
+  same path has bound every layout since the run-bit repair; whether the RTL
   change or the macro straps (22% of the M5 tracks over the register files)
-  took the setup was not separated.
-- In r23 three of the ECO's five windows stopped, one on DRT-1231 and two on
-  DRT-0206 (a net of the window left with a pin unreached), and the stage
-  fell back to the whole-block route, which met DRT-1231 once more and
-  routed that net anew. Why the router fails there is inside the router (run
+  took the margin was not separated.
+- The ECO's windows failed again in r26 (`5_3_eco_window_0.log`), as in r23
+  (DRT-1231 once, DRT-0206 twice), and the stage fell back to the
+  whole-block route, which left 524 router markers that the fix stage's
+  route then cleared. Why the router fails there is inside the router (run
   records r19, r22). The guard's re-check in a 2 um box and a held wire that
   a window removes altogether remain as in r21.
-- The whole-block ECO route left five nets of added hold buffers without
-  guides or wires; why the incremental global route gave them none was not
-  established. Its routing session also misses a resized cell whose name is
+- In r23 the whole-block ECO route left five nets of added hold buffers
+  without guides or wires (in r26 none); why the incremental global route
+  gave them none was not established. Its routing session also misses a resized cell whose name is
   escaped, because it reads the change lists as Tcl lists. Both are caught
   by the fix stage, which routes such nets again, and `flow/eco_route.tcl`
   is left as it is so that make rebuilds the signed-off database.
-- Port register clocks (listed in `signoff/pending`): the pose registers
-  lie up to 39.9 ps after the mean at SS against the specification's 30 ps.
-  The fix stage moved eleven of them to one leaf about 30 um away and judged
-  the moves without the wire and load that they added to that leaf, so they
-  came out later than its estimate. Sign-off's port skew (47.2 ps, at most
-  50) rests on the same stage for the registers at chain ends below the
-  vote banks' clock gates; the tree stage feeds only the `px_*` and
-  `pose_*` leaves from higher up, and only on the placed estimate.
+- Port register clocks are tuned by estimate at each stage. On the global
+  routes the three rounds did not settle (worst +23.7, +16.0, +25.1 ps at
+  the start of each), because a step of one delay cell is about 20 ps and
+  the estimate misses it by about 6 ps; the routed result (+14.8 ps in
+  `make metrics`, 16.9 ps in sign-off) rests on the later stages' margin
+  against 30 ps. After the ECO the stage takes taps only from a leaf's
+  parent net, so a branch that routing made late as a whole (vote bank 2's
+  in r23, up to +57 ps) would stay late there; r26 needed no such move.
 - The extractor's ready to the skid buffer is now a function of the room
   flag, the open field and the beat's run bit rather than a flop, which
   lengthens the paths into the skid buffer and the extractor's clock gate;
