@@ -6,7 +6,7 @@ THREADS ?= 8
 BUILD := build
 CONFIG := signoff/bandicoot_aln.toml
 
-.PHONY: all cases model-test sim xsim lint ci ci-function ci-flow signoff signoff-run signoff-own early check-floorplan clean
+.PHONY: all cases model-test sim sim-lanes xsim lint ci ci-function ci-flow ci-lanes signoff signoff-run signoff-own early check-floorplan clean
 
 all: place
 
@@ -18,7 +18,8 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 # RTL SIMULATION
-SIM_DIR := $(BUILD)/sim
+SIM_DIR ?= $(BUILD)/sim
+BENCH_DEFINES ?=
 RTL := $(sort $(wildcard rtl/*.v))
 MODELS := $(sort $(wildcard tb/models/*.v))
 BENCH := $(sort $(wildcard tb/*.sv))
@@ -27,7 +28,7 @@ TESTS ?= workload hotbin conflicts framing overflow saturate degenerate regs res
 $(SIM_DIR)/Vbandicoot_aln_tb: $(RTL) $(MODELS) $(BENCH) $(wildcard tb/*.vh)
 	mkdir -p $(SIM_DIR)
 	verilator --binary --timing -Wno-fatal -j $(THREADS) -Itb -Itb/models --top-module bandicoot_aln_tb \
-	  --Mdir $(SIM_DIR) -o Vbandicoot_aln_tb $(BENCH) $(RTL) $(MODELS) >$(SIM_DIR)/build.log 2>&1
+	  $(BENCH_DEFINES) --Mdir $(SIM_DIR) -o Vbandicoot_aln_tb $(BENCH) $(RTL) $(MODELS) >$(SIM_DIR)/build.log 2>&1
 
 # reset_start needs Verilator's random initial state, from a fixed seed.
 RANDOM_START := +verilator+rand+reset+2 +verilator+seed+7
@@ -40,6 +41,18 @@ sim: $(SIM_DIR)/Vbandicoot_aln_tb
 	    pass=$$((pass+1)); echo "PASS $$test $$(grep -h '^FIGURE' $(SIM_DIR)/$$test.log)"; \
 	  else fail=$$((fail+1)); echo "FAIL $$test: $$(grep -m1 'BENCH FAIL' $(SIM_DIR)/$$test.log)"; fi; done; \
 	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
+
+# REFINER LANE COUNTS
+# The top accepts 2 to 4 refiner lanes and is set to 2, so sign-off and the
+# runs above never reach the third and fourth lanes. These repeat every run
+# with the top built at 3 and at 4 lanes, each in its own folder.
+LANE_COUNTS ?= 3 4
+
+sim-lanes: $(addprefix sim-lanes-,$(LANE_COUNTS))
+
+sim-lanes-%:
+	@set -o pipefail; $(MAKE) --no-print-directory sim SIM_DIR=$(BUILD)/sim_lanes$* \
+	  BENCH_DEFINES=+define+BENCH_REFINE_LANES=$* | sed 's/^/lanes $*: /'
 
 # Icarus keeps unknowns, so this run shows any control output left unknown
 # after reset, which the two-state Verilator runs cannot.
@@ -90,10 +103,13 @@ signoff-own: final
 # CONTINUOUS INTEGRATION
 # The functional checks and the flow through placement run side by side.
 ci: model-test xsim
-	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	$(MAKE) --no-print-directory -j3 ci-function ci-flow ci-lanes
 
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff_function
+
+ci-lanes:
+	$(MAKE) --no-print-directory -j2 sim-lanes THREADS=3
 
 ci-flow:
 	$(MAKE) --no-print-directory place FLOW_THREADS=8
@@ -101,4 +117,4 @@ ci-flow:
 	$(MAKE) --no-print-directory check-floorplan
 
 clean:
-	rm -rf $(BUILD)/sim $(BUILD)/flow
+	rm -rf $(BUILD)/sim $(BUILD)/sim_lanes* $(BUILD)/flow

@@ -83,3 +83,18 @@ files = ["tb/bandicoot_aln_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=reset_apb_cross", "+test=reset_start +verilator+rand+reset+2 +verilator+seed+7",
             "+test=run_edge", "+test=run_waiting", "+test=run_oneshot"]
+
+# FAULTS
+# Each lies in refiner lanes that the top's own setting of 2 does not build,
+# so only the lane-count runs can show it.
+[[fault]]
+name = "refiner_third_lane_xv"
+patch = "tests/faults/refiner_third_lane_xv.patch"
+command = "make sim-lanes LANE_COUNTS=4 TESTS=workload"
+says = "FAIL workload"
+
+[[fault]]
+name = "refiner_fourth_lane_xx"
+patch = "tests/faults/refiner_fourth_lane_xx.patch"
+command = "make sim-lanes LANE_COUNTS=4 TESTS=workload"
+says = "FAIL workload"

@@ -61,7 +61,13 @@ logic scan_en = 1'b0;
 logic [25:0] scan_in = 26'd0;
 wire [25:0] scan_out;
 
+// The lane-count runs build the top with another REFINE_LANES, which the
+// netlists of the gate-level runs no longer have as a parameter.
+`ifdef BENCH_REFINE_LANES
+bandicoot_aln #(.REFINE_LANES(`BENCH_REFINE_LANES)) dut (
+`else
 bandicoot_aln dut (
+`endif
     .clk         (clk),
     .rst_n       (rst_n),
     .px_valid    (px_valid),

@@ -84,14 +84,16 @@ The test command, run by CI on a clean checkout:
 
 It runs the model's self-test, a four-state Icarus run of the bench
 (`make xsim`), `signoff run signoff/bandicoot_aln.toml --only
-lock,design,bench,coverage,mutants`, and beside it the flow through placement
-(`make place`), `signoff run --early` on the placed database and
-`scripts/check_floorplan.tcl`. A clean clone of commit 7a34999 took 15 minutes on 15 cores
-(run record r12).
+lock,design,bench,coverage,mutants`, and beside it the bench at 3 and 4
+refiner lanes (`make sim-lanes`), the flow through placement (`make
+place`), `signoff run --early` on the placed database and
+`scripts/check_floorplan.tcl`.
 
 Other targets: `make cases` (regenerate `tests/cases`), `make sim` (the
 seventeen bench runs in Verilator: the twelve of the sign-off bench, two
-more reset runs and three runs of the run bit), `make synth`, `make floorplan`, `make place`,
+more reset runs and three runs of the run bit), `make sim-lanes` (the
+same runs with the top built at 3 and at 4 refiner lanes, which sign-off's
+bench does not reach; verification plan), `make synth`, `make floorplan`, `make place`,
 `make cts`, `make route` (global and detailed route and the ECO stage),
 `make final` (fill, GDS and picture), `make views` (GDS, LEF, netlists with
 and without physical cells, SPEF, late and early Liberty at SS and FF, SDC of
