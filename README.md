@@ -29,6 +29,15 @@ figures below come from that run. Setup at SS in `func` is met by 0.25 ps
 (Open items).
 The block is flat, so its flat timing is its own timing.
 
+Since r26 the testbench can also build the top at 3 and 4 refiner lanes,
+and the sign-off configuration holds two faults in the third and fourth
+lanes that only those runs show (verification plan, Refiner lane counts).
+The RTL and the flow are unchanged, and without the lane define the
+testbench builds as before. On a clean clone of commit 3d75cd5, `signoff
+run --only faults` passed on both faults (294 s), and CI's
+`--only lock,design,bench,coverage,mutants` passed. The whole run has not
+been repeated since r26.
+
 **RTL freeze.** The RTL of commit 497ca67 is frozen, and with it the outline:
 a core of 204.93 x 129.60 um (die 209.25 x 133.92 um) at a starting
 utilization of 52.0% (9,172 um2 of cells and 4,635 um2 of macros). Later RTL
@@ -87,7 +96,8 @@ It runs the model's self-test, a four-state Icarus run of the bench
 lock,design,bench,coverage,mutants`, and beside it the bench at 3 and 4
 refiner lanes (`make sim-lanes`), the flow through placement (`make
 place`), `signoff run --early` on the placed database and
-`scripts/check_floorplan.tcl`.
+`scripts/check_floorplan.tcl`. A clean clone of commit 3d75cd5 took 21
+minutes on 15 cores with an empty home folder.
 
 Other targets: `make cases` (regenerate `tests/cases`), `make sim` (the
 seventeen bench runs in Verilator: the twelve of the sign-off bench, two
